@@ -1,0 +1,244 @@
+Tamandua-FBE specification
+==========================
+
+Tamandua-FBE is the run-length fail bitmap encoder of the memory-tester
+fail-capture ASIC. The chip carries two copies, one per test site. The block
+takes fail beats from the comparator array, turns each 128-bit column fail
+mask into column runs, merges them into a sorted list of at most 32 runs for
+each of 1,024 rows, and streams a row's list to the host on request. It is one
+flat level, ``fbe``, closed on IHP SG13G2 at 150 MHz with the long-life setup.
+The ports, registers and row rules are in the interface note. This document
+gives the implementation: units, their interfaces, the pipeline, timing
+budgets, floorplan and clocking.
+
+Units
+-----
+
+==================  ==========================================================  =======================
+Module              Contents                                                    Macros
+==================  ==========================================================  =======================
+``fbe_input``       port register, burst framing, burst queue, elastic buffer   4 x 2P 256x32,
+                    with bypass                                                 1 x 2P 256x16
+``fbe_extract``     run extraction, four runs a step, lane routing
+``fbe_directory``   burst assignment, row holds, directory access, sweep        2 x 1P 256x32
+``fbe_lane``        list load, two 32-run buffer sets, one-cycle merge,
+                    writeback, full-row and incomplete rules
+``fbe_crossbar``    list walks, lane writes, free-list access, eight banks
+``fbe_bank``        arbiter, read register and macro of one node bank           1 x 1P 256x64 each
+``fbe_free_list``   eight per-bank free lists, prefetch, threading sweep
+``fbe_readout``     row hold, list copy into a 32-run buffer, 64-bit stream
+``fbe_regs``        register file, commands, clear sequence, counters
+``fbe_cfg_port``    four-phase handshake and its crossing into ``clk``
+==================  ==========================================================  =======================
+
+Wrappers hold every macro and special cell: ``fbe_sram_1p_256x64``,
+``fbe_sram_1p_256x32``, ``fbe_sram_2p_256x32``, ``fbe_sram_2p_256x16``,
+``fbe_clock_gate`` (``sg13g2_slgcp_1``), ``fbe_sync`` and ``fbe_reset_sync``.
+
+Common signals
+--------------
+
+Every unit in the ``clk`` domain takes ``clk`` and ``rst_n``, the core reset
+after its synchronizer (asserted asynchronously, released on a clock edge).
+``dp_clear`` is a one-cycle pulse from ``fbe_regs`` that returns the data path
+to its reset state synchronously, as the ``CLEAR`` command requires. The
+directory and the free lists start their sweep after the release of
+``rst_n`` and after ``dp_clear``. Units with clock gates also take
+``scan_en``, which drives the gates' test enable.
+
+Handshakes named ``*_valid`` and ``*_ready`` transfer in a cycle in which both
+are high. A valid never waits for its ready, and data stay stable while valid
+is high and ready is low, unless the table says otherwise.
+
+Interfaces between units
+------------------------
+
+Beat stream, ``fbe_input`` to ``fbe_extract``
+
+==================  =====  ===============================================
+Signal              Width  Meaning
+==================  =====  ===============================================
+``beat_valid``      1      a beat is offered
+``beat_ready``      1      the extractor takes it
+``beat_mask``       128    column fail mask
+``beat_index``      5      column window
+``beat_last``       1      the burst ends with this beat
+==================  =====  ===============================================
+
+Every burst on this stream ends with a beat that has ``beat_last`` set. When
+framing ends a burst without ``fail_last`` (row change, index that does not
+rise, or ``CLOSE``), the input inserts a closing beat with an all-zero mask and
+``beat_last`` set. A burst's row goes to the directory when its first beat is
+accepted.
+
+Burst queue, ``fbe_input`` to ``fbe_directory``
+
+==================  =====  ===============================================
+``burst_valid``     1      a burst has started
+``burst_ready``     1      the directory takes the row
+``burst_row``       10     its row
+==================  =====  ===============================================
+
+Lane assignment, ``fbe_directory`` to ``fbe_extract``
+
+==================  =====  ===============================================
+``assign_valid``    1      the next burst in order has been placed
+``assign_ready``    1      the extractor's assignment queue has room
+``assign_lane``     3      lane that merges the burst
+``assign_drop``     1      the burst's row is a full-row fail or incomplete,
+                           so its beats are dropped
+==================  =====  ===============================================
+
+The extractor takes one assignment for each burst in the order in which the
+bursts started, and holds the burst's first beat until it has one.
+
+Lane start, ``fbe_directory`` to each ``fbe_lane``
+
+=====================  =====  ============================================
+``start_valid[L]``     1      the next burst goes to lane L
+``start_ready[L]``     1      lane L has a free buffer set (registered)
+``start_row``          10     row, shared by every lane
+``start_head``         11     head pointer of the stored list
+``start_nodes``        5      stored nodes, 0 to 16
+=====================  =====  ============================================
+
+The directory raises ``start_valid[L]`` only while ``start_ready[L]`` is high,
+and in the same cycle as the matching ``assign_valid`` and ``assign_ready``.
+The lane takes the start in that cycle. From then on the directory holds the
+row for that lane.
+
+Merge steps, ``fbe_extract`` to each ``fbe_lane``
+
+=====================  =====  ============================================
+``step_valid[L]``      1      a merge step for lane L
+``step_ready[L]``      1      lane L takes it
+``step_count``         3      runs in the step, 0 to 4
+``step_runs``          96     run j in bits ``24*j +: 24`` as
+                              ``{start, end}``, ascending, valid below
+                              ``step_count``
+``step_last``          1      last step of the burst
+=====================  =====  ============================================
+
+A beat gives ``ceil(runs / 4)`` steps, and a beat without runs gives one empty
+step if it ends the burst and none otherwise. Runs of one beat never touch
+each other. Runs of later steps of a burst lie above those of earlier ones.
+``step_ready`` may depend on ``step_runs``, since the lane takes a step only
+when its list has been loaded past the step's highest column.
+
+List walk, each ``fbe_lane`` and ``fbe_readout`` to ``fbe_crossbar``. Walk
+context ``c`` is lane ``c`` for ``c`` below ``LANES``, and the readout walker
+for ``c`` equal to ``LANES``.
+
+=====================  =====  ============================================
+``walk_valid[c]``      1      start a walk
+``walk_ready[c]``      1      context ``c`` has no walk in progress
+``walk_head``          11     first node
+``walk_nodes``         5      nodes to read, 1 to 16
+``node_valid[c]``      1      one node's data, in list order, no
+                              back-pressure
+``node_data``          64     the node
+``node_ptr``           11     the node's own pointer
+=====================  =====  ============================================
+
+Node writes, each ``fbe_lane`` to ``fbe_crossbar``
+
+=====================  =====  ============================================
+``wr_valid[L]``        1      write one node
+``wr_ready[L]``        1      the bank takes it in this cycle
+``wr_ptr``             11     node pointer
+``wr_data``            64     node contents
+=====================  =====  ============================================
+
+A write is performed at the clock edge that ends the cycle in which it is
+taken, so a lane knows that all its writes are performed once the last one has
+been taken.
+
+Free-list access, ``fbe_free_list`` to ``fbe_crossbar``, one port per bank b
+
+=====================  =====  ============================================
+``fl_valid[b]``        1      an access to bank b
+``fl_ready[b]``        1      the bank takes it
+``fl_write[b]``        1      write the link (else read it)
+``fl_index[b]``        8      node index in the bank
+``fl_link[b]``         11     link to write, into the node's next field
+``fl_rvalid[b]``       1      a read's link, one or more cycles later
+``fl_rlink[b]``        11     the link read
+=====================  =====  ============================================
+
+Each bank performs one access a cycle. Walk reads win, then lane writes in
+round-robin order, then free-list accesses, then readout walk reads. A walk's
+next hop is taken from the bank's read register straight to the next bank's
+arbiter, so a walk reads one node every two cycles when it is not blocked.
+
+Allocation and release, each ``fbe_lane`` to ``fbe_free_list``
+
+=====================  =====  ============================================
+``alloc_valid[L]``     1      lane L needs a node
+``alloc_ready[L]``     1      granted in this cycle, at most one lane
+``alloc_ptr``          11     the node granted
+``pool_empty``         1      no node is free or on its way back
+``free_valid[L]``      1      lane L returns a node
+``free_ready[L]``      1      the free list takes it
+``free_ptr``           11     per lane, the node returned
+=====================  =====  ============================================
+
+A node is granted only after every earlier access to it from the free list has
+been performed, and a lane writes a node only after it was granted, so a posted
+link write can never overwrite a lane's data.
+
+Lane writeback, each ``fbe_lane`` to ``fbe_directory``
+
+=====================  =====  ============================================
+``wb_valid[L]``        1      lane L has written its row's nodes
+``wb_ready[L]``        1      the directory has written the entry
+``wb_row``             10     per lane
+``wb_entry``           16     per lane, the new directory entry
+=====================  =====  ============================================
+
+The directory releases the lane's hold on the row in the cycle it takes the
+writeback, and the lane frees that buffer set.
+
+Readout hold, ``fbe_readout`` to ``fbe_directory``
+
+=====================  =====  ============================================
+``ro_valid``           1      the walker wants a row
+``ro_ready``           1      granted: no lane holds the row, entry read
+``ro_row``             10     the row
+``ro_entry``           16     the row's entry, valid with the grant
+``ro_release``         1      one-cycle pulse: the walker's copy is done
+=====================  =====  ============================================
+
+Readout command, ``fbe_regs`` to ``fbe_readout``
+
+=====================  =====  ============================================
+``cmd_valid``          1      a readout command, held by the regs during the
+                              sweep
+``cmd_ready``          1      the walker is idle and takes it
+``cmd_row``            10     the row
+``copy_busy``          1      from grant to release
+``readout_busy``       1      a command is being served
+=====================  =====  ============================================
+
+Register access, ``fbe_cfg_port`` to ``fbe_regs`` (``clk`` side)
+
+=====================  =====  ============================================
+``acc_valid``          1      an access, held until done
+``acc_we``             1      write
+``acc_addr``           10     word address, ``cfg_addr[11:2]``
+``acc_wdata``          32     write data
+``acc_done``           1      one-cycle pulse: the access is performed
+``acc_rdata``          32     read data, valid with ``acc_done``
+=====================  =====  ============================================
+
+``acc_we``, ``acc_addr`` and ``acc_wdata`` come from ``cfg_clk`` registers that
+hold still while ``acc_valid`` is high.
+
+Status and events
+-----------------
+
+Each unit reports whether it is idle (``input_idle``, ``extract_idle``,
+``dir_idle``, ``lane_idle``, ``xbar_idle``, ``fl_idle``) and one-cycle event
+pulses for the counters (``ev_beat``, ``ev_burst``, ``ev_row_error``,
+``ev_index_error``, ``ev_full_row``, ``ev_incomplete``, ``ev_dropped``). The
+directory and free list report ``dir_sweep_busy`` and ``fl_sweep_busy``, and the
+free list ``free_count``.
