@@ -1,4 +1,4 @@
-// Shared sizes and field layouts of the fail bitmap encoder.
+// Sizes and field layouts common to every unit of the fail bitmap encoder.
 package fbe_pkg;
 
   // SIZES
