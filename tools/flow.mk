@@ -1,0 +1,25 @@
+# SYNTHESIS
+SYNTH_TOOL ?= gatesyn
+SYNTH_VERSION := $(shell $(SYNTH_TOOL) --version 2>/dev/null)
+SYNTH_RUN = SYNTH_NETLIST=$(BUILD)/synth.v SYNTH_REPORTS=$(REPORTS) SYNTH_STAGES=$(BUILD)/synth_stages \
+  SYNTH_THREADS=$(SYNTH_THREADS) LANES=$(LANES) FBE_CORNER=slow $(SYNTH_TOOL) tools/synth.tcl
+
+# PLACE AND ROUTE
+# $(call layout_run,SCRIPT,LOG) runs one stage script. The scripts find the build folder, the thread count and the
+# timing corner in the environment.
+LAYOUT_TOOL ?= laypnr
+LAYOUT_VERSION := $(shell $(LAYOUT_TOOL) --version 2>/dev/null)
+layout_run = FLOW_BUILD=$(BUILD) FLOW_THREADS=$(LAYOUT_THREADS) FBE_CORNER=slow \
+  $(LAYOUT_TOOL) -no_init -no_splash -exit -threads $(LAYOUT_THREADS) -log $(LOGS)/$(2).log $(1)
+
+# SIMULATION
+# $(call sim_run,FILE_LIST,TOP,SEED) compiles and runs a testbench in four states.
+SIM_TOOL ?= poppy
+SIM_VERSION := $(shell $(SIM_TOOL) --version 2>/dev/null)
+sim_run = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3)
+
+# EQUIVALENCE
+# $(call equiv_run,JOB) proves a netlist against its reference; only exit 0 is a pass.
+EQUIV_TOOL ?= eqcheck
+EQUIV_VERSION := $(shell $(EQUIV_TOOL) --version 2>/dev/null)
+equiv_run = $(EQUIV_TOOL) --config $(1)
