@@ -1,0 +1,111 @@
+DESIGN := fbe
+BUILD := build/$(DESIGN)
+LOGS := $(BUILD)/logs
+REPORTS := $(BUILD)/reports
+STAMPS := $(BUILD)/stamps
+
+LANES ?=
+SYNTH_THREADS ?= 2
+LAYOUT_THREADS ?= 8
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: synth floorplan scan pdn place long_life_lef model bench early clean FORCE
+
+include tools/flow.mk
+
+# CONTENT STAMPS
+# A stage reruns only when the content of its inputs changes. Its stamp holds their checksums and the settings,
+# and is rewritten only when these differ, so the dates of a fresh checkout play no part.
+define content_stamp
+	@mkdir -p $(dir $@)
+	@{ md5sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
+  RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+KIT_VIEWS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib $(KIT)/sg13g2_sram/lef/$(macro).lef)
+CONSTRAINTS := constraints/fbe_func.sdc constraints/fbe_shift.sdc constraints/long_life.tcl /opt/signoff/sdc.tcl
+
+# SYNTHESIS
+synth: $(BUILD)/synth.v
+
+$(STAMPS)/synth.md5: FORCE
+	$(call content_stamp,$(wildcard rtl/*.sv) tools/synth.tcl $(CONSTRAINTS) $(KIT_VIEWS),$(SYNTH_VERSION) LANES=$(LANES))
+
+$(BUILD)/synth.v: $(STAMPS)/synth.md5
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(SYNTH_RUN) 2>&1 | tee $(LOGS)/1_synth.log
+	test -s $@
+
+# LONG-LIFE TECHNOLOGY LEF
+EM_LEF := $(BUILD)/long_life/sg13g2_tech.lef
+
+long_life_lef: $(EM_LEF)
+
+$(STAMPS)/long_life_lef.md5: FORCE
+	$(call content_stamp,constraints/long_life_layout.tcl $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef,)
+
+$(EM_LEF): $(STAMPS)/long_life_lef.md5
+	echo 'source constraints/long_life_layout.tcl; long_life::write_em_lef $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $@' | tclsh
+
+# LAYOUT STAGES
+# Each stage reads the database of the one before.
+LAYOUT_INPUTS := flow/settings.tcl flow/common.tcl $(CONSTRAINTS) constraints/long_life_layout.tcl $(EM_LEF) $(KIT_VIEWS)
+
+floorplan: $(BUILD)/2_floorplan.odb
+scan: $(BUILD)/2_1_scan.odb
+pdn: $(BUILD)/3_pdn.odb
+place: $(BUILD)/4_place.odb
+
+$(STAMPS)/2_floorplan.md5: $(BUILD)/synth.v $(EM_LEF) FORCE
+	$(call content_stamp,$(BUILD)/synth.v flow/floorplan.tcl $(LAYOUT_INPUTS),$(LAYOUT_VERSION))
+
+$(BUILD)/2_floorplan.odb: $(STAMPS)/2_floorplan.md5
+	@mkdir -p $(LOGS)
+	$(call layout_run,flow/floorplan.tcl,2_floorplan)
+	test -s $@
+
+$(STAMPS)/2_1_scan.md5: $(BUILD)/2_floorplan.odb FORCE
+	$(call content_stamp,$(BUILD)/2_floorplan.odb flow/scan_swap.tcl $(LAYOUT_INPUTS),$(LAYOUT_VERSION))
+
+$(BUILD)/2_1_scan.odb: $(STAMPS)/2_1_scan.md5
+	$(call layout_run,flow/scan_swap.tcl,2_1_scan)
+	test -s $@
+
+$(STAMPS)/3_pdn.md5: $(BUILD)/2_1_scan.odb FORCE
+	$(call content_stamp,$(BUILD)/2_1_scan.odb flow/pdn.tcl $(LAYOUT_INPUTS),$(LAYOUT_VERSION))
+
+$(BUILD)/3_pdn.odb: $(STAMPS)/3_pdn.md5
+	$(call layout_run,flow/pdn.tcl,3_pdn)
+	test -s $@
+
+$(STAMPS)/4_place.md5: $(BUILD)/3_pdn.odb FORCE
+	$(call content_stamp,$(BUILD)/3_pdn.odb flow/place.tcl $(LAYOUT_INPUTS),$(LAYOUT_VERSION))
+
+$(BUILD)/4_place.odb $(BUILD)/4_place.def &: $(STAMPS)/4_place.md5
+	$(call layout_run,flow/place.tcl,4_place)
+	test -s $(BUILD)/4_place.odb
+	test -s $(BUILD)/4_place.def
+
+# MODEL AND SIGN-OFF
+model:
+	$(MAKE) -C model model
+
+bench:
+	signoff run signoff/fbe.toml --only lock,design,bench --out build/signoff/bench
+
+early: $(BUILD)/synth.v
+	signoff run signoff/fbe.toml --early $(BUILD)/synth.v --out build/signoff/early_synth
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,192 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set_thread_count $threads
+file mkdir $build_dir $report_dir
+
+proc read_libraries {} {
+  foreach liberty $::slow_liberty {
+    read_liberty $liberty
+  }
+}
+
+proc read_netlist {} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach lef $::sram_lefs {
+    read_lef $lef
+  }
+  read_libraries
+  read_verilog $::netlist_file
+  link_design $::design_name
+}
+
+proc read_stage {name} {
+  read_libraries
+  read_db $::build_dir/$name.odb
+}
+
+# The constraints are read at the slow corner, where the long-life derates apply.
+proc read_constraints {} {
+  set ::env(FBE_CORNER) $::corner
+  read_sdc $::sdc_file
+  source $::rc_script
+  set_dont_use $::dont_use_cells
+}
+
+proc write_stage {name} {
+  write_db $::build_dir/$name.odb
+}
+
+proc block {} {
+  return [ord::get_db_block]
+}
+
+proc microns {value} {
+  return [expr {double($value) / [[block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {value} {
+  return [expr {round($value * [[block] getDbUnitsPerMicron])}]
+}
+
+proc is_macro {inst} {
+  return [[$inst getMaster] isBlock]
+}
+
+# Macros whose master matches the pattern, in the order of their instance names (bank 2 before bank 10)
+proc macros_of {pattern} {
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {[is_macro $inst] && [string match $pattern [[$inst getMaster] getName]]} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  return [lmap entry [lsort -dictionary -index 0 $found] {lindex $entry 1}]
+}
+
+# Side of the instance that its signal pins stand on: N, S, E or W.
+proc pin_side {inst} {
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set sum_x [expr {$sum_x + ([$pin xMin] + [$pin xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$pin yMin] + [$pin yMax]) / 2.0}]
+    incr count
+  }
+  set cx [expr {$sum_x / $count}]
+  set cy [expr {$sum_y / $count}]
+  set distance [dict create W [expr {$cx - $x0}] E [expr {$x1 - $cx}] S [expr {$cy - $y0}] N [expr {$y1 - $cy}]]
+  set side W
+  dict for {name value} $distance {
+    if {$value < [dict get $distance $side]} {
+      set side $name
+    }
+  }
+  return $side
+}
+
+# Keep-out box of a macro in microns: its outline grown by the halo, and by more on its pin edge.
+proc halo_box {inst} {
+  set box [$inst getBBox]
+  set grow [dict create W $::macro_halo S $::macro_halo E $::macro_halo N $::macro_halo]
+  dict set grow [pin_side $inst] $::pin_edge_halo
+  return [list [expr {[microns [$box xMin]] - [dict get $grow W]}] [expr {[microns [$box yMin]] - [dict get $grow S]}] \
+    [expr {[microns [$box xMax]] + [dict get $grow E]}] [expr {[microns [$box yMax]] + [dict get $grow N]}]]
+}
+
+proc core_box {} {
+  set core [[block] getCoreArea]
+  return [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
+}
+
+proc die_box {} {
+  set die [[block] getDieArea]
+  return [list [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]]
+}
+
+# Each scan flop belongs to the clock port that its clock pin reaches back to, through clock gates and buffers.
+proc clock_root {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inputs {}
+    set clock_input ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs $iterm
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+          set clock_input $iterm
+        }
+      }
+    }
+    if {$clock_input eq "" && [llength $inputs] == 1} {
+      set clock_input [lindex $inputs 0]
+    }
+    if {$clock_input eq ""} {
+      return ""
+    }
+    set net [$clock_input getNet]
+  }
+  return ""
+}
+
+# A synchronizer's first stage: a flop of the synchronizer wrappers by name, or one whose D comes from a tie, from
+# a constant or straight from a register of another clock.
+proc is_synchronizer {inst} {
+  foreach pattern $::synchronizer_flops {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  set data [$inst findITerm D]
+  if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+    return 0
+  }
+  set net [$data getNet]
+  if {[llength [$net getBTerms]]} {
+    return 0
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [string match sg13g2_tie* [[$driver getMaster] getName]]} {
+    return 1
+  }
+  set driver_clock [$driver findITerm CLK]
+  if {$driver_clock eq "NULL" || [$driver_clock getNet] eq "NULL"} {
+    return 0
+  }
+  return [expr {[clock_root [$driver_clock getNet]] ne [clock_root [[$inst findITerm CLK] getNet]]}]
+}
+
+proc report_line {file text} {
+  puts $text
+  set channel [open $file a]
+  puts $channel $text
+  close $channel
+}

@@ -1,0 +1,269 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_netlist
+set report $report_dir/floorplan.txt
+file delete $report
+
+# AREA
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [[block] getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_target [expr {($cell_area * $area_growth + $macro_area) / $utilization}]
+
+# OUTLINE
+# The die is aspect times as wide as it is high, and the core is the die less its margins:
+# (aspect * H - 2 mx) (H - 2 my) = core area, solved for the die height H.
+set linear [expr {2.0 * $aspect * $die_margin_y + 2.0 * $die_margin_x}]
+set constant [expr {4.0 * $die_margin_x * $die_margin_y - $core_target}]
+set die_height [expr {($linear + sqrt($linear * $linear - 4.0 * $aspect * $constant)) / (2.0 * $aspect)}]
+set core_height [expr {round(($die_height - 2.0 * $die_margin_y) / $row_height) * $row_height}]
+set die_height [expr {$core_height + 2.0 * $die_margin_y}]
+set core_width [expr {round(($aspect * $die_height - 2.0 * $die_margin_x) / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2.0 * $die_margin_x}]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $die_margin_x $die_margin_y [expr {$die_margin_x + $core_width}] [expr {$die_margin_y + $core_height}]]
+
+# TRACKS
+foreach layer $track_layers {
+  make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+
+# MACROS
+set banks [macros_of $bank_pattern]
+set directories [macros_of $directory_pattern]
+set buffers {}
+foreach pattern $buffer_patterns {
+  lappend buffers {*}[macros_of $pattern]
+}
+if {[llength $banks] != $bank_count || [llength $directories] != 2 || [llength $buffers] != 5} {
+  error "expected $bank_count banks, 2 directory and 5 buffer macros, found [llength $banks], [llength $directories] and [llength $buffers]"
+}
+lassign [core_box] core_x0 core_y0 core_x1 core_y1
+
+proc snap_x {x} {
+  lassign [core_box] x0
+  return [expr {$x0 + round(($x - $x0) / $::site_width) * $::site_width}]
+}
+
+proc snap_y {y} {
+  lassign [core_box] x0 y0
+  return [expr {$y0 + round(($y - $y0) / $::row_height) * $::row_height}]
+}
+
+proc width_of {inst} {
+  return [microns [[$inst getMaster] getWidth]]
+}
+
+proc height_of {inst} {
+  return [microns [[$inst getMaster] getHeight]]
+}
+
+proc place_fixed {inst x y orientation} {
+  $inst setPlacementStatus PLACED
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+proc expect_side {inst side} {
+  set found [pin_side $inst]
+  if {$found ne $side} {
+    error "[$inst getName] has its pins on side $found, not $side"
+  }
+}
+
+# Directory macros at the west end of both long edges, flush with the core
+set directory_x [snap_x [expr {$core_x0 + $west_strip}]]
+lassign $directories directory_north directory_south
+place_fixed $directory_north $directory_x [expr {$core_y1 - [height_of $directory_north]}] R0
+place_fixed $directory_south $directory_x $core_y0 MX
+expect_side $directory_north S
+expect_side $directory_south N
+set directory_x1 [expr {$directory_x + [width_of $directory_north]}]
+
+# North bank row east of the register port gap, placed N so that the pins face the band
+set x [snap_x [expr {$directory_x1 + $north_pin_gap}]]
+foreach bank [lrange $banks 0 [expr {$bank_count / 2 - 1}]] {
+  place_fixed $bank $x [expr {$core_y1 - [height_of $bank]}] R0
+  expect_side $bank S
+  set x [snap_x [expr {$x + [width_of $bank] + $bank_gap}]]
+}
+set north_row_x1 [expr {$x - $bank_gap}]
+
+# South bank row around the centre gap, placed FS. On a narrow core the row moves east by the shortfall, to
+# clear the directory.
+set south_banks [lrange $banks [expr {$bank_count / 2}] end]
+set half [expr {[llength $south_banks] / 2}]
+set centre_x [expr {($core_x0 + $core_x1) / 2.0}]
+set south_gap_x0 [snap_x [expr {$centre_x - $south_pin_gap / 2.0}]]
+set west_part 0.0
+foreach bank [lrange $south_banks 0 [expr {$half - 1}]] {
+  set west_part [expr {$west_part + [width_of $bank] + $bank_gap}]
+}
+set shortfall [expr {$directory_x1 + 2 * $macro_halo - ($south_gap_x0 - $west_part + $bank_gap)}]
+if {$shortfall > 0} {
+  set south_gap_x0 [snap_x [expr {$south_gap_x0 + $shortfall + $site_width}]]
+}
+set south_gap_x1 [snap_x [expr {$south_gap_x0 + $south_pin_gap}]]
+if {$centre_x < $south_gap_x0 + $pin_corner_keepout || $centre_x > $south_gap_x1 - $pin_corner_keepout} {
+  error "the south pin gap no longer holds the centre of the edge"
+}
+set x $south_gap_x0
+foreach bank [lreverse [lrange $south_banks 0 [expr {$half - 1}]]] {
+  set x [snap_x [expr {$x - [width_of $bank]}]]
+  place_fixed $bank $x $core_y0 MX
+  expect_side $bank N
+  set x [snap_x [expr {$x - $bank_gap}]]
+}
+set south_row_x0 [expr {$x + $bank_gap}]
+set x $south_gap_x1
+foreach bank [lrange $south_banks $half end] {
+  place_fixed $bank $x $core_y0 MX
+  expect_side $bank N
+  set x [snap_x [expr {$x + [width_of $bank] + $bank_gap}]]
+}
+set south_row_x1 [expr {$x - $bank_gap}]
+if {$south_row_x0 < $directory_x1 + 2 * $macro_halo || $north_row_x1 > $core_x1 || $south_row_x1 > $core_x1} {
+  error "core of [format %.1f $core_width] um is too narrow for the bank rows"
+}
+
+# Buffer group turned upright at the west end of the band. Each macro faces a channel: the first pair faces one
+# channel, the second pair the next, and the last macro faces the extractor across the third.
+set band_y0 [expr {$core_y0 + [height_of $directory_south]}]
+set band_y1 [expr {$core_y1 - [height_of $directory_north]}]
+set band_centre [expr {($band_y0 + $band_y1) / 2.0}]
+set x [snap_x [expr {$core_x0 + $west_strip}]]
+set index 0
+foreach buffer $buffers {
+  # Upright, the macro is as wide as its master is high.
+  set width [height_of $buffer]
+  set height [width_of $buffer]
+  set y [snap_y [expr {$band_centre - $height / 2.0}]]
+  set side [expr {$index % 2 == 0 ? "E" : "W"}]
+  place_fixed $buffer $x $y R90
+  if {[pin_side $buffer] ne $side} {
+    place_fixed $buffer $x $y MXR90
+  }
+  expect_side $buffer $side
+  set gap [expr {$side eq "E" ? $buffer_channel : $buffer_back_gap}]
+  set x [snap_x [expr {$x + $width + $gap}]]
+  if {$y - $macro_halo < $band_y0 || $y + $height + $macro_halo > $band_y1} {
+    error "[$buffer getName] does not fit the band between the directory macros"
+  }
+  incr index
+}
+
+# KEEP-OUTS
+# The rows stop a halo short of each macro, and a hard blockage closes the rest of the wider pin-edge keep-out.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+set keepouts {}
+foreach inst [concat $banks $directories $buffers] {
+  set keepout [halo_box $inst]
+  lappend keepouts $keepout
+  lassign $keepout x0 y0 x1 y1
+  create_blockage -region [list [expr {max($x0, $core_x0)}] [expr {max($y0, $core_y0)}] \
+    [expr {min($x1, $core_x1)}] [expr {min($y1, $core_y1)}]]
+}
+
+# Soft blockages over slivers between two keep-outs, where only buffers should go
+set slivers 0
+for {set i 0} {$i < [llength $keepouts]} {incr i} {
+  lassign [lindex $keepouts $i] ax0 ay0 ax1 ay1
+  for {set j [expr {$i + 1}]} {$j < [llength $keepouts]} {incr j} {
+    lassign [lindex $keepouts $j] bx0 by0 bx1 by1
+    set overlap_x0 [expr {max($ax0, $bx0)}]
+    set overlap_x1 [expr {min($ax1, $bx1)}]
+    set overlap_y0 [expr {max($ay0, $by0)}]
+    set overlap_y1 [expr {min($ay1, $by1)}]
+    set region {}
+    if {$overlap_x1 > $overlap_x0} {
+      set gap_y0 [expr {min($ay1, $by1)}]
+      set gap_y1 [expr {max($ay0, $by0)}]
+      if {$gap_y1 - $gap_y0 > $site_width && $gap_y1 - $gap_y0 < $narrow_channel} {
+        set region [list $overlap_x0 $gap_y0 $overlap_x1 $gap_y1]
+      }
+    } elseif {$overlap_y1 > $overlap_y0} {
+      set gap_x0 [expr {min($ax1, $bx1)}]
+      set gap_x1 [expr {max($ax0, $bx0)}]
+      if {$gap_x1 - $gap_x0 > $site_width && $gap_x1 - $gap_x0 < $narrow_channel} {
+        set region [list $gap_x0 $overlap_y0 $gap_x1 $overlap_y1]
+      }
+    }
+    if {[llength $region]} {
+      lassign $region rx0 ry0 rx1 ry1
+      create_blockage -soft -region [list [expr {max($rx0, $core_x0)}] [expr {max($ry0, $core_y0)}] \
+        [expr {min($rx1, $core_x1)}] [expr {min($ry1, $core_y1)}]]
+      incr slivers
+    }
+  }
+}
+
+# PINS
+# Pin stretches run between the placed outlines, a site in from each.
+lassign [die_box] die_x0 die_y0 die_x1 die_y1
+set north_gap [list [expr {$directory_x1 + $site_width}] [expr {[microns [[[lindex $banks 0] getBBox] xMin]] - $site_width}]]
+set south_gap_x0 [expr {[microns [[[lindex $south_banks $half-1] getBBox] xMax]] + $site_width}]
+set south_gap_x1 [expr {[microns [[[lindex $south_banks $half] getBBox] xMin]] - $site_width}]
+set pin_band_y0 [expr {$band_y0 + $pin_edge_halo}]
+set pin_band_y1 [expr {$band_y1 - $pin_edge_halo}]
+set sides [dict create \
+  left [list $west_ports $pin_band_y0 $pin_band_y1] \
+  right [list $east_ports $pin_band_y0 $pin_band_y1] \
+  top [list $north_ports {*}$north_gap] \
+  bottom [list $south_ports $south_gap_x0 $south_gap_x1]]
+set placed_ports {}
+dict for {edge spec} $sides {
+  lassign $spec patterns begin end
+  set names {}
+  foreach bterm [[block] getBTerms] {
+    set name [$bterm getName]
+    if {$name in $placed_ports} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend names $name
+        break
+      }
+    }
+  }
+  set_io_pin_constraint -pin_names $names -region $edge:[format %.2f $begin]-[format %.2f $end]
+  lappend placed_ports {*}$names
+}
+foreach bterm [[block] getBTerms] {
+  if {[$bterm getName] ni $placed_ports} {
+    error "port [$bterm getName] matches no pin side"
+  }
+}
+
+# The clock enters at the centre of the south edge, below the middle of the band.
+place_pin -pin_name clk -layer $pin_layer_vertical -location [list $centre_x $die_y0] -force_to_die_boundary
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance $pin_corner_keepout
+
+write_stage 2_floorplan
+
+# FIGURES
+set core_area [expr {$core_width * $core_height}]
+report_line $report "netlist cell area [format %.0f $cell_area] um2, macro area [format %.0f $macro_area] um2"
+report_line $report [format "core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
+report_line $report [format "die aspect %.4f, core aspect %.4f" [expr {$die_width / $die_height}] [expr {$core_width / $core_height}]]
+set netlist_use [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set planned_use [expr {100.0 * ($cell_area * $area_growth + $macro_area) / $core_area}]
+report_line $report "utilization of the netlist [format %.1f $netlist_use]%, planned after placement [format %.1f $planned_use]%"
+report_line $report "soft blockages over slivers: $slivers"
+foreach inst [concat $directories $banks $buffers] {
+  set box [$inst getBBox]
+  report_line $report [format "%-40s %-28s %-6s %9.2f %8.2f  pins %s" [$inst getName] [[$inst getMaster] getName] \
+    [$inst getOrient] [microns [$box xMin]] [microns [$box yMin]] [pin_side $inst]]
+}

@@ -1,0 +1,161 @@
+proc setting_from_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# PATHS
+set flow_dir [file dirname [file normalize [info script]]]
+set project_dir [file dirname $flow_dir]
+set build_dir [setting_from_env FLOW_BUILD $project_dir/build/fbe]
+set netlist_file [setting_from_env FLOW_NETLIST $build_dir/synth.v]
+set sdc_file [setting_from_env FLOW_SDC $project_dir/constraints/fbe_func.sdc]
+set report_dir $build_dir/reports
+set design_name fbe
+set threads [setting_from_env FLOW_THREADS 4]
+
+# KIT
+set kit_dir [setting_from_env PDK_ROOT /opt/pdk]/ihp-sg13g2/libs.ref
+set tech_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set sram_masters {
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+  RM_IHPSG13_2P_256x16_c2_bm_bist
+}
+set sram_lefs {}
+set slow_liberty [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach master $sram_masters {
+  lappend sram_lefs $kit_dir/sg13g2_sram/lef/$master.lef
+  lappend slow_liberty $kit_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+}
+set corner slow
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+
+# Wire resistance and capacitance per layer, as the open flow fitted them to extraction for this kit.
+set rc_script [setting_from_env FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2/setRC.tcl
+
+# Pads belong to the chip, clock gates come only from their wrapper and the bus holder is never wanted.
+set dont_use_cells {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1}
+
+# FLOORPLAN
+# Cells and macros over the core, and the outline as width over height.
+set utilization 0.63
+set aspect 4.0
+
+# Scan flops, spare cells, the scan_en tree and the repair buffers all come after the core is sized, and the clock
+# tree after the placement. Placement took the cell area of the full netlist from 2.175 to 2.755 mm2 (1.267), and
+# the tree adds about 3,000 leaf buffers of 12 um2 for 24,000 registers at eight a leaf, 1.6% more, so the placed
+# design stands about a point under the target.
+set area_growth 1.30
+
+# Core to die on every side: twenty sites and two rows, so that tracks and rows keep their step.
+set die_margin_x 9.6
+set die_margin_y 7.56
+
+# Macro groups, found by master name
+set bank_pattern RM_IHPSG13_1P_256x64*
+set directory_pattern RM_IHPSG13_1P_256x32*
+set buffer_patterns {RM_IHPSG13_2P_256x32* RM_IHPSG13_2P_256x16*}
+set bank_count 8
+
+# Keep-out around each macro, wider on the edge that holds all of its signal pins
+set macro_halo 20.0
+set pin_edge_halo 30.0
+
+# Input register strip between the west edge and the buffer group
+set west_strip 60.0
+
+# Buffer group: pairs face each other across a channel, and the last macro faces the extractor. Back-to-back
+# macros keep a small gap that the halo closes to cells.
+set buffer_channel 80.0
+set buffer_back_gap 4.8
+
+# Gaps in the macro rows: the register port pins in the north row, clock, reset and test pins at the centre of
+# the south row. Banks of a row stand two halos apart.
+set north_pin_gap 200.0
+set south_pin_gap 240.0
+set bank_gap 40.0
+
+# Strips between keep-outs narrower than this get a soft blockage, so that global placement leaves them to
+# buffers and the router. The buffer channels, with 20 um left between pin-edge keep-outs, are among them.
+set narrow_channel 30.0
+
+# Pin sides, matched against port names
+set west_ports {fail_*}
+set east_ports {rd_*}
+set north_ports {cfg_*}
+set south_ports {clk rst_n scan_* test_mode}
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal4
+set pin_corner_keepout 20.0
+
+# Routing layers and tracks. The kit's own track pitches miss the cells' pin grid, so Metal1 to Metal5 take the
+# site width in x and the Metal1 pitch in y.
+set signal_layers Metal2-Metal5
+set top_signal_layer Metal5
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# POWER GRID
+# The technology LEF's current limits, halved: Metal1 0.5 mA/um (0.22 mA on a rail), TopMetal1 7.5 mA/um, Via1 to
+# Via4 0.2 mA and TopVia1 0.7 mA a cut. The rails bind, since each rail-to-stripe via stack feeds its rail both
+# ways. On the placed full netlist (0.19 W at default activity, before the clock tree), fed at the chip's straps,
+# the largest stack carried 0.26 mA at a 30 um pitch (0.34 mA at 40 um), so no rail carries more than about
+# 0.13 mA, while the stack's 5-cut and 2-cut arrays take 1.0 and 1.4 mA and a stripe 16.5 mA. The static drop was
+# 0.6% on VDD and 0.4% on VSS. The pitch also stays under the 83.6 um over which a turned buffer macro's
+# VDDARRAY! bars run, so that every such macro gets a VDD stripe.
+set rail_width 0.44
+set stripe_layer TopMetal1
+set stripe_width 2.2
+set stripe_pitch 30.0
+set stripe_offset 7.5
+
+# Metal5 straps over the unturned SRAMs join their upright Metal4 supply pins. The pitch stays under the 73 um of
+# a bank's VDDARRAY! bars, and the straps leave about three quarters of the Metal5 tracks to signals along the rows.
+set sram_strap_width 2.0
+set sram_strap_pitch 24.0
+set sram_strap_offset 4.0
+
+# The chip's TopMetal2 straps (a VDD and VSS pair every 200 um of height), from which power_sources.txt gives
+# the feed points on the stripes. The first pair's place and the spacing in a pair are assumptions until the
+# chip fixes them.
+set chip_strap_pitch 200.0
+set chip_strap_first 100.0
+set chip_strap_pair_spacing 20.0
+
+# SCAN
+# Each plain flop and its scan twin: same reset and outputs, with SCD and SCE added.
+set scan_twins {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_domains {clk 16 cfg_clk 1}
+set scan_chain_limit 700
+
+# Flops of the synchronizer wrappers by name, which may not end a chain (first stages are also found by their D)
+set synchronizer_flops {*sync*}
+
+# PLACEMENT
+set place_density 0.72
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Spare cells: one cluster about every 300 um, inputs tied low
+set spare_prefix spare_
+set spare_pitch 300.0
+set spare_cells {
+  sg13g2_nand2_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_nor2_2 sg13g2_inv_2 sg13g2_inv_2
+  sg13g2_buf_4 sg13g2_mux2_2 sg13g2_a21oi_2 sg13g2_xor2_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_1
+}
+set tie_low sg13g2_tielo
+set tie_low_pin L_LO
