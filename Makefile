@@ -29,8 +29,11 @@ endef
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
   RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
 KIT_VIEWS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(TECH_LEF) $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
   $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib $(KIT)/sg13g2_sram/lef/$(macro).lef)
 CONSTRAINTS := constraints/fbe_func.sdc constraints/fbe_shift.sdc constraints/long_life.tcl /opt/signoff/sdc.tcl
 
@@ -51,10 +54,10 @@ EM_LEF := $(BUILD)/long_life/sg13g2_tech.lef
 long_life_lef: $(EM_LEF)
 
 $(STAMPS)/long_life_lef.md5: FORCE
-	$(call content_stamp,constraints/long_life_layout.tcl $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef,)
+	$(call content_stamp,constraints/long_life_layout.tcl $(TECH_LEF),)
 
 $(EM_LEF): $(STAMPS)/long_life_lef.md5
-	echo 'source constraints/long_life_layout.tcl; long_life::write_em_lef $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $@' | tclsh
+	echo 'source constraints/long_life_layout.tcl; long_life::write_em_lef $(TECH_LEF) $@' | tclsh
 
 # LAYOUT STAGES
 # Each stage reads the database of the one before.

@@ -53,10 +53,10 @@ set_output_delay {*}$port_reference -max 8.0 $register_outputs
 set_output_delay {*}$port_reference -min 0.0 $register_outputs
 
 # TEST PORTS
-# Scan chain 16 runs in the register port domain, chains 0 to 15 in the core domain.
+# Scan chain 30 runs in the register port domain, chains 0 to 29 in the core domain.
 set core_test_inputs [get_ports {test_mode scan_en}]
 set core_test_outputs {}
-for {set chain 0} {$chain < 16} {incr chain} {
+for {set chain 0} {$chain < 30} {incr chain} {
   lappend core_test_inputs {*}[get_ports "scan_in\[$chain\]"]
   lappend core_test_outputs {*}[get_ports "scan_out\[$chain\]"]
 }
@@ -64,10 +64,10 @@ set_input_delay {*}$core_reference -max 3.0 $core_test_inputs
 set_input_delay {*}$core_reference -min 0.0 $core_test_inputs
 set_output_delay {*}$core_reference -max 3.0 $core_test_outputs
 set_output_delay {*}$core_reference -min 0.0 $core_test_outputs
-set_input_delay {*}$port_reference -max 3.0 [get_ports {scan_in[16]}]
-set_input_delay {*}$port_reference -min 0.0 [get_ports {scan_in[16]}]
-set_output_delay {*}$port_reference -max 3.0 [get_ports {scan_out[16]}]
-set_output_delay {*}$port_reference -min 0.0 [get_ports {scan_out[16]}]
+set_input_delay {*}$port_reference -max 3.0 [get_ports {scan_in[30]}]
+set_input_delay {*}$port_reference -min 0.0 [get_ports {scan_in[30]}]
+set_output_delay {*}$port_reference -max 3.0 [get_ports {scan_out[30]}]
+set_output_delay {*}$port_reference -min 0.0 [get_ports {scan_out[30]}]
 
 # RESETS
 # rst_n and cfg_rst_n are asserted asynchronously and reach only the flops of their reset synchronizers, which

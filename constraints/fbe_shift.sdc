@@ -33,12 +33,12 @@ set core_reference [at_mean_arrival clk]
 set port_reference [at_mean_arrival cfg_clk]
 
 # CORE DOMAIN PORTS
-# The tester drives every port in step with its clock during shift. Scan chain 16 and the register port belong to
+# The tester drives every port in step with its clock during shift. Scan chain 30 and the register port belong to
 # cfg_clk, everything else to clk. With test_mode high the resets reach every reset pin straight from their ports,
 # so they are timed as inputs of their domain here.
 set core_inputs [get_ports {rst_n test_mode scan_en fail_valid fail_mask[*] fail_row[*] fail_beat[*] fail_last rd_ready}]
 set core_outputs [get_ports {fail_ready rd_valid rd_data[*]}]
-for {set chain 0} {$chain < 16} {incr chain} {
+for {set chain 0} {$chain < 30} {incr chain} {
   lappend core_inputs {*}[get_ports "scan_in\[$chain\]"]
   lappend core_outputs {*}[get_ports "scan_out\[$chain\]"]
 }
@@ -48,8 +48,8 @@ set_output_delay {*}$core_reference -max 8.0 $core_outputs
 set_output_delay {*}$core_reference -min 0.0 $core_outputs
 
 # REGISTER PORT DOMAIN PORTS
-set port_inputs [get_ports {cfg_rst_n cfg_req cfg_we cfg_addr[*] cfg_wdata[*] scan_in[16]}]
-set port_outputs [get_ports {cfg_ack cfg_rdata[*] scan_out[16]}]
+set port_inputs [get_ports {cfg_rst_n cfg_req cfg_we cfg_addr[*] cfg_wdata[*] scan_in[30]}]
+set port_outputs [get_ports {cfg_ack cfg_rdata[*] scan_out[30]}]
 set_input_delay {*}$port_reference -max 8.0 $port_inputs
 set_input_delay {*}$port_reference -min 0.0 $port_inputs
 set_output_delay {*}$port_reference -max 8.0 $port_outputs

@@ -35,9 +35,9 @@ Clocks and resets
    * - ``scan_en``
      - in
      - Scan shift enable. Held at 0 in functional use.
-   * - ``scan_in[16:0]``, ``scan_out[16:0]``
+   * - ``scan_in[30:0]``, ``scan_out[30:0]``
      - in, out
-     - Scan chains. Chains 0 to 15 are in the ``clk`` domain and chain 16 is in
+     - Scan chains. Chains 0 to 29 are in the ``clk`` domain and chain 30 is in
        the ``cfg_clk`` domain. They are stitched in the layout, so the RTL
        drives ``scan_out`` low.
 

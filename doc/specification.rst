@@ -242,3 +242,122 @@ pulses for the counters (``ev_beat``, ``ev_burst``, ``ev_row_error``,
 ``ev_index_error``, ``ev_full_row``, ``ev_incomplete``, ``ev_dropped``). The
 directory and free list report ``dir_sweep_busy`` and ``fl_sweep_busy``, and the
 free list ``free_count``.
+
+Pipeline
+--------
+
+A beat moves one register per step:
+
+1. The port register captures the beat at the west edge. Framing decides
+   whether it starts a burst, and the row of a new burst enters the burst
+   queue.
+2. The beat is written to the elastic buffer (256 beats of 134 bits over the
+   five two-port macros) or, when the buffer is empty, passes through the
+   bypass register.
+3. The buffer output register beside the macros takes the beat. The two-port
+   read alone uses most of a cycle at the slow corner, so nothing else follows
+   it in that cycle.
+4. The extractor finds run starts and ends and ranks them, then forms steps of
+   up to four runs. A beat with more runs takes one more cycle for each four.
+5. The step enters the merge port of its lane.
+
+The directory works ahead of the beats. It takes burst rows in order, waits
+while a lane or the readout walker holds the row, reads the row's entry and
+hands the burst to a lane with a free buffer set. The lane starts loading the
+stored list at once, so the load overlaps the beat's trip through the buffer
+and the extractor.
+
+Merge lane
+----------
+
+Each lane has two buffer sets, so that it loads and merges one row while it
+writes back the previous one, and holds at most two rows. A set holds the
+loaded list (32 runs, sorted, with the pointers of the nodes it came from), a
+flag for each loaded run that a merge has absorbed, and an output list to
+which merged runs are appended.
+
+A step of up to four runs is taken once the load has passed the step's highest
+column. The next two stages compare the step's runs against the loaded list,
+which no longer changes in that range, and form at most four merged intervals,
+each the hull of a new run and the loaded runs it touches. Because the runs of
+later steps lie above those of earlier ones, the only result of an earlier step
+that a later step can touch is the last interval appended. The loop stage
+therefore compares that one interval with the first merged interval, joins the
+two or appends, and moves the append position. The loop holds one 12-bit
+compare and a select, well inside the budget of 14 gate stages at the slow
+corner (design review DR-6).
+
+The run count after each step is the output list's length plus the loaded runs
+not absorbed. It is checked one cycle after the step. If it exceeds 32, the row
+becomes a full-row fail, even if a later step would join runs again (DR-2).
+
+At writeback the final list is the sorted merge of the surviving loaded runs
+and the output list, which never touch each other. The lane reuses the loaded
+nodes in list order, takes any extra nodes from the free lists before it
+writes, writes the nodes, returns the unused ones and then writes the
+directory entry. A refused allocation with the pool empty makes the row
+incomplete instead.
+
+Throughput
+----------
+
+On four-beat bursts over rows of eight stored nodes, a serial lane turn is 17
+cycles to load, 4 to merge, 8 to write back and 2 to release, 31 in all, which
+gives 516 beats per thousand cycles with four lanes against the required 571
+(DR-1). With two buffer sets the next load overlaps the writeback, and the turn
+falls to about 22 cycles, 727 beats per thousand with four lanes. On whole-row
+bursts over rows of 16 kept nodes a lane is busy for about 2N + 34 = 66 cycles
+per 32-beat burst, so three lanes are the least that take one beat a cycle
+(DR-10).
+
+Timing budgets
+--------------
+
+The slow corner carries a late cell derate of 1.05 x 1.06 = 1.113 in setup
+checks (OCV and aging), macros included, and 5% on nets. The usable period is
+6.666 ns less 0.2 ns of uncertainty.
+
+================================  ==========================================
+Path                              Budget and plan
+================================  ==========================================
+Two-port SRAM read to register    5.40 x 1.113 + 0.35 setup + 0.2 = 6.60 ns.
+                                  Capture registers at the pin edge, SRAM
+                                  clock pins 0.3 to 0.4 ns early (DR-13).
+Pointer hop, bank to bank         about 4.5 ns including up to 4 mm of
+                                  repeated wire. Arbiter and read register at
+                                  the bank.
+Lane merge loop                   5.4 ns of derated logic, at most 14 stages.
+Fail input to first register      3.4 ns
+Last register to readout          3.1 ns
+Register port                     11.8 ns each way
+Crossings                         ``set_max_delay`` 6.0 ns, registered source,
+                                  two-flop synchronizers
+================================  ==========================================
+
+Port delays are counted from the mean arrival of ``clk`` at the block's
+registers, which is the reference point of the sign-off port budgets. The
+chip must therefore clock the comparator array and the host link with the
+same insertion delay as the block's registers, which the block's timing model
+gives (at most 3.0 ns). Counted from the ``clk`` port, the readout output would
+have only 0.17 ns left after a 3.0 ns tree.
+
+Clocking and resets
+-------------------
+
+``clk`` enters at the centre of the south edge. Its trunk, from the root to the
+last buffer level, runs on Metal4 and Metal5 at double width and spacing, and
+the leaves use the lower layers. Clusters hold at most eight sinks, the
+library's fanout limit. Insertion delay is at most 3.0 ns and skew at most
+0.6 ns at every corner, SRAM clock pins included. ``cfg_clk`` gets the same
+rules on its small tree.
+
+Clock gates (``fbe_clock_gate``) stop each lane buffer set and the readout
+buffer when they are idle. Their test enable is ``scan_en``, so every register
+shifts in scan mode.
+
+``rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released through
+two-flop synchronizers, which ``test_mode`` makes transparent. The only signals
+that cross between the clock domains are the register port's request and
+acknowledge levels, each through a two-flop synchronizer. The address, data
+and read data that go with them are held still in registers while the levels
+are up.

@@ -17,8 +17,11 @@ set threads [setting_from_env FLOW_THREADS 4]
 
 # KIT
 set kit_dir [setting_from_env PDK_ROOT /opt/pdk]/ihp-sg13g2/libs.ref
-set tech_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# The open flow's platform views are the ones sign-off reads, so the layout is made with them too. A macro that the
+# platform lacks comes from the kit.
+set platform_dir [setting_from_env FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set sram_masters {
   RM_IHPSG13_1P_256x64_c2_bm_bist
   RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -28,7 +31,11 @@ set sram_masters {
 set sram_lefs {}
 set slow_liberty [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 foreach master $sram_masters {
-  lappend sram_lefs $kit_dir/sg13g2_sram/lef/$master.lef
+  set lef $platform_dir/lef/$master.lef
+  if {![file exists $lef]} {
+    set lef $kit_dir/sg13g2_sram/lef/$master.lef
+  }
+  lappend sram_lefs $lef
   lappend slow_liberty $kit_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
 }
 set corner slow
@@ -140,7 +147,7 @@ set scan_twins {
 set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
-set scan_domains {clk 16 cfg_clk 1}
+set scan_domains {clk 30 cfg_clk 1}
 set scan_chain_limit 700
 
 # Flops of the synchronizer wrappers by name, which may not end a chain (first stages are also found by their D)

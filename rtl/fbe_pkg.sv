@@ -17,7 +17,7 @@ package fbe_pkg;
   localparam int NODES = BANKS * BANK_DEPTH;
   localparam int NODE_BITS = 64;
   localparam int ENTRY_BITS = 16;
-  localparam int SCAN_CHAINS = 17;         // 16 in clk, 1 in cfg_clk
+  localparam int SCAN_CHAINS = 31;         // 30 in clk, 1 in cfg_clk
 
   // NODE FIELDS
   localparam int NODE_RUN0_LSB = 0;

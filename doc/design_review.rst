@@ -1,0 +1,55 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and got only the requirements and the plan. Each finding below comes with its
+failing case. A second reading of the plan added the cases R2-1 to R2-5. Bench
+runs are named by their ``+test`` argument.
+
+=====  ========  ==============================================  ==============================================  ======================================
+ID     Severity  Failing case                                    Fix                                             Test or run
+=====  ========  ==============================================  ==============================================  ======================================
+DR-1   high      Four-beat bursts on eight-node rows give 31     Two buffer sets a lane: the next list loads     ``short_burst`` (rate per lane), lane
+                 cycles a lane turn, 516 beats per thousand      during the writeback, about 22 cycles a turn    unit test ``short_burst_turn``, Murphi
+                 with four lanes against 571                                                                     ownership model (two rows a lane)
+DR-2   high      32 single-column runs in window 8, then [0,0]   More than 32 runs after any group of up to      ``overflow``; lane unit test
+                 and [1024,1087]: 33 runs after the first beat   four runs makes a full-row fail                 ``dr2_overflow_after_first_step``;
+                                                                                                                 lane pipeline model
+DR-3   high      A readout stalled by ``rd_ready`` resumes on    The walker holds the row, copies the list into  ``readout``; walker in the ownership
+                 freed nodes after a merge rewrote the row       its own buffer, releases, then streams          model
+DR-4   high      A clear re-threads the pool under posted        The clear resets the data path synchronously,   ``clear``; clear in the ownership model
+                 writes, so a node lands in two lists            then sweeps
+DR-5   high      The outline at 63% cannot hold a full-height    Buffer macros turned R90 side by side at the    Floorplan and placement run 2
+                 buffer column and the bank rows                 west end                                        (``runs/002_three_lanes.rst``);
+                                                                                                                 floorplan check in CI
+DR-6   high      Direct compare, rank and compaction over 32     Compare and union a stage ahead against the     Lane trial synthesis (loop at most 14
+                 entries is about 23 stages against 5.42 ns      loaded list; the loop joins one boundary entry  cells); placement run 2 at the slow
+                                                                                                                 corner
+DR-7   medium    A lost ``fail_last`` sends the next row's       A burst also ends on a row change or an index   ``framing``
+                 beats into the open row's lane                  that does not rise, counted in two registers
+DR-8   medium    A readout written before the sweep ends reads   Readout and clear commands wait for the sweep   ``rst`` (readout in the first cycle
+                 an all-ones entry                                                                               after the release)
+DR-9   medium    Pool exhaustion marks rows as full-row fails,   Own entry code, counter and readout state for   ``pool``
+                 which repair analysis takes for failing rows    incomplete rows
+DR-10  medium    Whole-row bursts with two lanes cannot take a   At least three lanes; the workload makes a      ``workload`` with its second pass
+                 beat a cycle, and a first pass never loads      second pass over the same rows
+DR-11  medium    The eight-cycle bound holds only to a run       Bound stated to the merge port for an empty or  Front-end unit test latency count;
+                 queue; an eight-node row needs 22 cycles        loaded list; the latency against list length    open point in the README
+                                                                 is stated in the interface note
+DR-12  medium    The lane estimate is below its structural       Lane planned at 22,000 cells and the lane       First synthesis (``runs/001_four_lanes.rst``)
+                 floor                                           count set from the first synthesis
+DR-13  medium    Two-port read at slow needs 6.60 of 6.666 ns    Capture registers at the pin edge and SRAM      Placement timing of the SRAM reads;
+                                                                 clocks 0.3 to 0.4 ns early                      clock tree stage (open)
+DR-14  medium    A full buffer that reads and writes one slot    The control never reads and writes one slot     ``elastic``; front-end unit test
+                 returns undefined data                          in a cycle
+R2-1   high      A lost ``fail_last`` on the final burst holds   ``CLOSE`` command ends an open burst behind     ``framing``
+                 its row forever, so readout hangs               the beats already taken
+R2-2   high      A later burst to an incomplete row writes a     Incomplete rows drop later bursts until a       ``pool``
+                 list over the incomplete code                   reset or clear, as full-row fails do
+R2-3   high      A freed node is granted again before its        A node is granted only from a ready slot,       Memory unit test; ownership model with
+                 posted link write is performed                  filled after its link read returns              the rule switched off
+R2-4   high      A clear during streaming drops ``rd_valid``     A readout that has started copying finishes     ``clear``
+                 and truncates the readout                       its copy and streams to its end
+R2-5   medium    Output budgets leave no room for a 3.0 ns       Port delays count from the mean clock arrival   Sign-off ``sdc`` and ``clocks`` checks
+                 tree if they count from the ``clk`` port        at the registers, stated in the specification
+=====  ========  ==============================================  ==============================================  ======================================
