@@ -77,7 +77,8 @@ flag, when the next beat has another row or a beat index that is not higher
 than the previous one. The first of these cases is counted in ``ROW_ERRORS`` and
 the second in ``INDEX_ERRORS``, and the new beat starts a new burst. In either
 case ``fail_ready`` is low for one cycle while the open burst is closed. The
-``CLOSE`` command ends an open burst without a further beat.
+``CLOSE`` command ends an open burst without a further beat, and
+``fail_ready`` is then low for one cycle too.
 
 Beats need not be dense. An all-zero mask is legal and carries no runs. Bursts
 of one row may repeat, and each merges into the stored list in the order in
@@ -347,7 +348,10 @@ Resets
    ``fail_ready`` stays low until the sweep after the release has ended, which
    takes about 260 cycles. A register access that arrives, or is in flight,
    while ``rst_n`` is asserted is performed after the release: ``cfg_ack``
-   stays low until then.
+   stays low until then. An access that was already acknowledged when
+   ``rst_n`` asserts, with ``cfg_req`` still high, loses its ``cfg_ack`` early
+   and is performed a second time after the release, so the host drops
+   ``cfg_req`` and repeats no command after a core reset.
 
 ``cfg_rst_n`` alone
    The register port is reset and ``cfg_ack`` goes low. Capture and readout go

@@ -251,9 +251,9 @@ A beat moves one register per step:
 1. The port register captures the beat at the west edge. Framing decides
    whether it starts a burst, and the row of a new burst enters the burst
    queue.
-2. The beat is written to the elastic buffer (256 beats of 134 bits over the
-   five two-port macros) or, when the buffer is empty, passes through the
-   bypass register.
+2. The beat is written to the elastic buffer (256 beats of 135 bits over the
+   five two-port macros: mask, index, last and a closing flag) or, when the
+   buffer is empty, passes through the bypass register.
 3. The buffer output register beside the macros takes the beat. The two-port
    read alone uses most of a cycle at the slow corner, so nothing else follows
    it in that cycle.

@@ -3,7 +3,7 @@
 module fbe_control_tb;
   import fbe_pkg::*;
 
-  localparam int LANES = 4;
+  parameter int LANES = 4;
   localparam int TEST_ROWS = 16;
   localparam int TIMEOUT = 200000;
 
@@ -617,11 +617,21 @@ module fbe_control_tb;
           check({rd_data[60:50], rd_data[47:42], rd_data[31:6]} == '0, "header unused bits");
           words_left = (current.count + 1) / 2;
           word_run = 0;
-          if (current.state == STATE_FULL) seen_full++;
-          if (current.state == STATE_INCOMPLETE) seen_incomplete++;
-          if (current.state == STATE_EMPTY && current.count == 0) seen_empty++;
-          if (current.count % 2 == 1) seen_odd++;
-          if (current.count == LIST_RUNS) seen_whole++;
+          if (current.state == STATE_FULL) begin
+            seen_full++;
+          end
+          if (current.state == STATE_INCOMPLETE) begin
+            seen_incomplete++;
+          end
+          if (current.state == STATE_EMPTY && current.count == 0) begin
+            seen_empty++;
+          end
+          if (current.count % 2 == 1) begin
+            seen_odd++;
+          end
+          if (current.count == LIST_RUNS) begin
+            seen_whole++;
+          end
           if (words_left == 0) begin
             readouts_done++;
           end
@@ -820,6 +830,9 @@ module fbe_control_tb;
   int          assignments_before;
   bit          ack_in_reset;
   int          coincidences;
+  logic [31:0] idle_status;
+
+  assign idle_status = {21'd0, 3'(LANES), 8'h02};
 
   initial begin
     reset_reference();
@@ -847,7 +860,7 @@ module fbe_control_tb;
     cfg_read(12'h003, value);
     check(value == ID_VALUE, "address bits 1:0 are not ignored");
     cfg_read(byte_address(REG_STATUS), value);
-    check(value == 32'h0000_0402, $sformatf("STATUS reads %h", value));
+    check(value == idle_status, $sformatf("STATUS reads %h", value));
     cfg_read(byte_address(REG_FREE_NODES), value);
     check(value == 32'd1234, $sformatf("FREE_NODES reads %h", value));
     cfg_read(byte_address(REG_CONTROL), value);
@@ -1096,15 +1109,14 @@ module fbe_control_tb;
       @(posedge cfg_clk);
       check(!cfg_ack, "cfg_ack high during the port reset");
     end
-    cfg_rst_n_pin = 1'b1;
-    repeat (2) @(posedge cfg_clk);
     check(assignments > assignments_before, "capture stopped during the port reset");
+    cfg_rst_n_pin = 1'b1;
     cfg_read(byte_address(REG_ID), value);
     check(value == ID_VALUE, $sformatf("ID after the port reset reads %h", value));
     wait fork;
     wait_quiet();
     cfg_read(byte_address(REG_STATUS), value);
-    check(value == 32'h0000_0402, $sformatf("STATUS after the port reset reads %h", value));
+    check(value == idle_status, $sformatf("STATUS after the port reset reads %h", value));
     end_group();
 
     $display("control: %0d passed, %0d failed", groups_passed, groups_failed);
