@@ -16,6 +16,7 @@ SHELL := /bin/bash
 .PHONY: synth floorplan scan pdn place long_life_lef model bench early clean FORCE
 
 include tools/flow.mk
+include tests/verify.mk
 
 # CONTENT STAMPS
 # A stage reruns only when the content of its inputs changes. Its stamp holds their checksums and the settings,

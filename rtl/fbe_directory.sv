@@ -82,10 +82,7 @@ module fbe_directory
     wb_taken = 1'b0;
     wb_lane = '0;
     for (int offset = 0; offset < LANES; offset++) begin
-      candidate = int'(wb_pointer) + offset;
-      if (candidate >= LANES) begin
-        candidate = candidate - LANES;
-      end
+      candidate = (int'(wb_pointer) + offset) % LANES;
       if (!wb_taken && wb_valid[candidate]) begin
         wb_taken = 1'b1;
         wb_lane = 3'(candidate);
@@ -338,10 +335,7 @@ module fbe_directory
     decision_lane_found = 1'b0;
     decision_lane = '0;
     for (int offset = 0; offset < LANES; offset++) begin
-      candidate = int'(lane_pointer) + offset;
-      if (candidate >= LANES) begin
-        candidate = candidate - LANES;
-      end
+      candidate = (int'(lane_pointer) + offset) % LANES;
       if (!decision_lane_found && start_ready[candidate]) begin
         decision_lane_found = 1'b1;
         decision_lane = 3'(candidate);

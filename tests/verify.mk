@@ -1,0 +1,141 @@
+VERIFY_BUILD := build/verif
+VERIFY_THREADS ?= 4
+VERIFY_GOAL := $(.DEFAULT_GOAL)
+
+.PHONY: scan_sim scan_sim_cases reset_sim reset_sim_cases current_check current_check_cases equiv equiv_cases \
+  verify_cases
+
+include tools/verify.mk
+
+# Views of the kit, taken where the rules run, since the Makefile may set them after this file is read
+VERIFY_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+VERIFY_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
+  RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+VERIFY_LIBERTY = $(VERIFY_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(VERIFY_MACROS),$(VERIFY_KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+VERIFY_SRAM_MODELS = $(foreach macro,$(VERIFY_MACROS),$(VERIFY_KIT)/sg13g2_sram/verilog/$(macro).v) \
+  $(VERIFY_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(VERIFY_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+VERIFY_TECH_LEF = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+VERIFY_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# $(call expect_lines,LOG,EXPECT...) fails unless LOG holds every line of the expect files.
+define expect_lines
+	@cat $(2) | while IFS= read -r line; do \
+	  grep -F -q -- "$$line" $(1) || { echo "missing in $(1): $$line"; exit 1; }; \
+	done
+endef
+
+# PLACED NETLIST
+# Written from a layout DEF, without fill and supply pins
+$(VERIFY_BUILD)/netlist/%.v: $(BUILD)/%.def scripts/write_netlist.tcl
+	@mkdir -p $(dir $@)
+	NETLIST_DEF=$< NETLIST_OUT=$@ openroad -no_init -no_splash -exit scripts/write_netlist.tcl \
+	  > $(VERIFY_BUILD)/netlist/$*.log 2>&1
+	test -s $@
+
+# SCAN SHIFT
+SCAN_NETLIST ?= $(VERIFY_BUILD)/netlist/4_place.v
+SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
+
+scan_sim: $(SCAN_NETLIST)
+	SCAN_THREADS=$(VERIFY_THREADS) tests/scan/run_scan.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(VERIFY_BUILD)/scan
+
+scan_sim_cases: $(SCAN_NETLIST)
+	@mkdir -p $(VERIFY_BUILD)/scan_cut
+	python3 tests/cases/scan_cut_link.py $(SCAN_NETLIST) $(SCAN_CHAINS) $(VERIFY_BUILD)/scan_cut/fbe_cut.v \
+	  $(VERIFY_BUILD)/scan_cut/expect.txt
+	if SCAN_THREADS=$(VERIFY_THREADS) tests/scan/run_scan.sh $(VERIFY_BUILD)/scan_cut/fbe_cut.v $(SCAN_CHAINS) \
+	  $(VERIFY_BUILD)/scan_cut > $(VERIFY_BUILD)/scan_cut/run.log 2>&1; then \
+	  echo "scan_cut_link: the flush passed on a cut chain"; exit 1; fi
+	$(call expect_lines,$(VERIFY_BUILD)/scan_cut/scan.log,$(VERIFY_BUILD)/scan_cut/expect.txt)
+	@echo "scan_cut_link: failed as expected"
+
+# FOUR-STATE RESET
+# The RTL run also judges the scan outputs, which the RTL ties low. In a netlist with stitched chains they come
+# from data flops, so netlist runs leave them out.
+RESET_NETLISTS ?= $(BUILD)/synth.v
+
+$(VERIFY_BUILD)/reset/rtl.f: design.json
+	@mkdir -p $(dir $@)
+	printf '%s\n' $(VERIFY_RTL) $(VERIFY_SRAM_MODELS) tests/reset/reset_tb.sv > $@
+
+reset_sim: $(VERIFY_BUILD)/reset/rtl.f $(RESET_NETLISTS)
+	$(call verify_sim,$<,reset_tb,1,) 2>&1 | tee $(VERIFY_BUILD)/reset/rtl.log
+	grep -q '^RESET PASS' $(VERIFY_BUILD)/reset/rtl.log
+	for netlist in $(RESET_NETLISTS); do \
+	  name=$$(basename $$netlist .v); \
+	  printf '%s\n' $$netlist $(VERIFY_SRAM_MODELS) tests/reset/reset_tb.sv > $(VERIFY_BUILD)/reset/$$name.f; \
+	  $(call verify_sim,$(VERIFY_BUILD)/reset/$$name.f,reset_tb,1,+scan_out_free) 2>&1 \
+	    | tee $(VERIFY_BUILD)/reset/$$name.log; \
+	  grep -q '^RESET PASS' $(VERIFY_BUILD)/reset/$$name.log; \
+	done
+
+# A copy of the RTL with the reset of rd_valid removed
+reset_sim_cases: $(VERIFY_BUILD)/reset/rtl.f
+	rm -rf $(VERIFY_BUILD)/reset_lost
+	mkdir -p $(VERIFY_BUILD)/reset_lost
+	cp -r rtl $(VERIFY_BUILD)/reset_lost/
+	patch -s -p1 -d $(VERIFY_BUILD)/reset_lost < tests/cases/reset_lost.patch
+	sed 's|^rtl/|$(VERIFY_BUILD)/reset_lost/rtl/|' $< > $(VERIFY_BUILD)/reset_lost/rtl.f
+	if $(call verify_sim,$(VERIFY_BUILD)/reset_lost/rtl.f,reset_tb,1,) > $(VERIFY_BUILD)/reset_lost/run.log 2>&1; then \
+	  echo "reset_lost: the simulation passed without the reset"; exit 1; fi
+	$(call expect_lines,$(VERIFY_BUILD)/reset_lost/run.log,tests/cases/reset_lost.expect)
+	@echo "reset_lost: failed as expected"
+
+# CURRENT DENSITY
+# Sign-off's IR check leaves one NET.current.csv for each supply in its ir folder.
+CURRENT_DIR ?= build/signoff/fbe/ir
+CURRENT_DEF ?= $(BUILD)/final.def
+
+current_check: $(BUILD)/long_life/sg13g2_tech.lef
+	@mkdir -p $(VERIFY_BUILD)/current
+	python3 scripts/check_current.py $(CURRENT_DIR) --lef $(VERIFY_TECH_LEF) --def $(CURRENT_DEF) \
+	  --derated-lef $(BUILD)/long_life/sg13g2_tech.lef --report $(VERIFY_BUILD)/current/worst.txt
+
+current_check_cases:
+	@mkdir -p $(VERIFY_BUILD)/current_cases
+	python3 scripts/check_current.py tests/cases/current_pass --lef $(VERIFY_TECH_LEF) \
+	  --def tests/cases/current_grid.def
+	for name in current_over current_unparsed; do \
+	  if python3 scripts/check_current.py tests/cases/$$name --lef $(VERIFY_TECH_LEF) \
+	    --def tests/cases/current_grid.def > $(VERIFY_BUILD)/current_cases/$$name.log 2>&1; then \
+	    echo "$$name: the check passed"; exit 1; fi; \
+	  cat tests/cases/$$name.expect | while IFS= read -r line; do \
+	    grep -F -q -- "$$line" $(VERIFY_BUILD)/current_cases/$$name.log || { echo "$$name: no '$$line'"; exit 1; }; \
+	  done; \
+	  echo "$$name: failed as expected"; \
+	done
+
+# EQUIVALENCE
+# The synthesis stages guide the proof of every later netlist too, since registers keep their names.
+NETLIST ?= $(BUILD)/synth.v
+
+# $(call equiv_steps,NETLIST,DIR)
+define equiv_steps
+	rm -rf $(2)
+	mkdir -p $(2)/in $(2)/out
+	$(call verify_reference,$(2)/in/ref.v,$(VERIFY_RTL)) > $(2)/reference.log 2>&1
+	python3 scripts/remove_ports.py $(1) $(2)/in/net.v --top fbe --port scan_out
+	cp -rl $(BUILD)/synth_stages $(2)/in/stages
+	$(call verify_equiv_job,$(2)/job.yaml)
+endef
+
+equiv: $(NETLIST) $(BUILD)/synth.v
+	$(call equiv_steps,$(NETLIST),$(VERIFY_BUILD)/equiv/$(basename $(notdir $(NETLIST))))
+	$(call verify_equiv,$(VERIFY_BUILD)/equiv/$(basename $(notdir $(NETLIST)))) 2>&1 \
+	  | tee $(VERIFY_BUILD)/equiv/$(basename $(notdir $(NETLIST))).log
+
+# Two outputs swapped in a copy of the synthesized netlist must be found unequal (exit 1).
+equiv_cases: $(BUILD)/synth.v
+	@mkdir -p $(VERIFY_BUILD)/equiv_swapped
+	python3 tests/cases/swap_nets.py $(BUILD)/synth.v $(VERIFY_BUILD)/equiv_swapped/synth_swapped.v 'rd_data[0]' 'rd_data[1]'
+	$(call equiv_steps,$(VERIFY_BUILD)/equiv_swapped/synth_swapped.v,$(VERIFY_BUILD)/equiv_swapped/run)
+	status=0; $(call verify_equiv,$(VERIFY_BUILD)/equiv_swapped/run) > $(VERIFY_BUILD)/equiv_swapped/run.log 2>&1 \
+	  || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "equiv_swapped: exit $$status, expected 1"; exit 1; fi
+	@echo "equiv_swapped: found unequal as expected"
+
+verify_cases: scan_sim_cases reset_sim_cases current_check_cases equiv_cases
+
+.DEFAULT_GOAL := $(VERIFY_GOAL)
