@@ -23,3 +23,8 @@ sim_run = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3)
 EQUIV_TOOL ?= eqcheck
 EQUIV_VERSION := $(shell $(EQUIV_TOOL) --version 2>/dev/null)
 equiv_run = $(EQUIV_TOOL) --config $(1)
+
+# FLOORPLAN CHECK
+# The check runs on the placed database, and once on each bad case, where it must fail.
+floorplan_check_run = FLOW_BUILD=$(BUILD) $(LAYOUT_TOOL) -no_init -no_splash -exit scripts/check_floorplan.tcl
+floorplan_cases_run = LAYOUT="$(LAYOUT_TOOL) -no_init -no_splash -exit" FLOW_BUILD=$(BUILD) tests/cases/expect_miss.sh
