@@ -113,3 +113,16 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# FLOORPLAN CHECK
+.PHONY: floorplan_check floorplan_check_cases check
+
+floorplan_check: $(BUILD)/4_place.odb
+	$(floorplan_check_run)
+
+floorplan_check_cases: $(BUILD)/4_place.odb
+	$(floorplan_cases_run)
+
+# CONTINUOUS INTEGRATION
+check:
+	scripts/ci.sh

@@ -346,9 +346,10 @@ Resets
    The core is reset. Every row becomes empty, the counters clear and any
    readout in progress is lost, with ``rd_valid`` low from the assertion.
    ``fail_ready`` stays low until the sweep after the release has ended, which
-   takes about 260 cycles. A register access that arrives, or is in flight,
-   while ``rst_n`` is asserted is performed after the release: ``cfg_ack``
-   stays low until then. An access that was already acknowledged when
+   takes about 260 cycles. ``rst_n`` also resets the register port's
+   handshake, so ``cfg_ack`` goes low at once. A register access that arrives,
+   or is in flight, while ``rst_n`` is asserted is performed after the release:
+   ``cfg_ack`` stays low until then. An access that was already acknowledged when
    ``rst_n`` asserts, with ``cfg_req`` still high, loses its ``cfg_ack`` early
    and is performed a second time after the release, so the host drops
    ``cfg_req`` and repeats no command after a core reset.

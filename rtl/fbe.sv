@@ -48,9 +48,15 @@ module fbe
     .rst_n_out (core_rst_n)
   );
 
+  // The core reset also clears the register port's handshake, so that no acknowledge rises while the core is in
+  // reset. A request still raised is taken again after the release.
+  logic port_reset_in_n;
+
+  assign port_reset_in_n = cfg_rst_n & rst_n;
+
   fbe_reset_sync u_port_reset (
     .clk       (cfg_clk),
-    .rst_n_in  (cfg_rst_n),
+    .rst_n_in  (port_reset_in_n),
     .test_mode (test_mode),
     .rst_n_out (port_rst_n)
   );

@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# Runs every CI step, even after a failure, and closes with the count of passed and failed steps.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${CI_THREADS:-8}
+logs=build/ci
+mkdir -p "$logs"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name ($((SECONDS - start)) s), see $logs/$name.log"
+    tail -n 15 "$logs/$name.log" | sed 's/^/      /'
+  fi
+}
+
+# A miss of the flow's own gates is allowed only while signoff/pending lists it under the key given.
+pending_lists() {
+  [ -f signoff/pending ] && grep -q "^$1[[:space:]]" signoff/pending
+}
+
+flow_gate() {
+  local report=build/fbe/reports/place_timing.txt
+  local slack
+  slack=$(awk '/^worst slack max/ {print $4}' "$report")
+  if [ -z "$slack" ]; then
+    echo "no setup slack in $report"
+    return 1
+  fi
+  echo "placement setup slack at the slow corner: $slack ns"
+  if awk -v s="$slack" 'BEGIN {exit !(s < 0)}'; then
+    pending_lists flow_setup_slack || { echo "negative slack that signoff/pending does not list"; return 1; }
+  fi
+}
+
+# FUNCTION
+step function signoff run signoff/fbe.toml --only lock,design,bench,mutants --out build/signoff/ci_function
+
+# FLOW AT FULL SIZE
+step flow make place LAYOUT_THREADS="$threads" SYNTH_THREADS=4
+step flow_gate flow_gate
+step floorplan_check make floorplan_check
+step floorplan_check_cases make floorplan_check_cases
+
+# EQUIVALENCE OF THE LAST NETLIST
+step equivalence make equiv NETLIST=build/verif/netlist/4_place.v
+
+# EARLY SIGN-OFF ON THE PLACED DESIGN
+step early signoff run signoff/fbe.toml --early build/fbe/4_place.def --out build/signoff/ci_early
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
