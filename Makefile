@@ -126,3 +126,9 @@ floorplan_check_cases: $(BUILD)/4_place.odb
 # CONTINUOUS INTEGRATION
 check:
 	scripts/ci.sh
+
+# SIGN-OFF FEED POINTS
+.PHONY: power_sources
+
+power_sources: $(BUILD)/3_pdn.odb
+	python3 scripts/power_sources.py $(BUILD)/power_sources.txt signoff/fbe_power.toml

@@ -1,4 +1,4 @@
-include = "signoff/fbe.limits.toml"
+include = ["signoff/fbe.limits.toml", "signoff/fbe_power.toml"]
 design = "design.json"
 patience = 3
 
