@@ -450,7 +450,7 @@ module fbe_tb;
   localparam int RD_READY = 0;
   localparam int RD_RANDOM = 1;
   localparam int RD_LONG_STALLS = 2;
-  localparam int RD_MANUAL = 3;
+  localparam int RD_STOPPED = 3;
 
   int rd_mode;
   int rd_stall_left;
@@ -460,6 +460,9 @@ module fbe_tb;
     rd_stall_left = 0;
   end
 
+  // Tests change rd_ready only through rd_mode. A nonblocking write from a test
+  // thread is not ordered against the design's logic in the simulator, so the
+  // design and the monitor can see rd_ready change on different edges.
   always @(posedge clk) begin
     case (rd_mode)
       RD_READY: rd_ready <= 1'b1;
@@ -474,6 +477,7 @@ module fbe_tb;
             rd_stall_left = 50 + int'(next_random(rd_rng_state) % 750);
         end
       end
+      RD_STOPPED: rd_ready <= 1'b0;
       default: ;
     endcase
   end
@@ -1115,9 +1119,8 @@ module fbe_tb;
       settle("readouts under capture");
 
       // a stalled stream, a second READOUT behind it, capture going on
-      rd_mode = RD_MANUAL;
+      rd_mode = RD_STOPPED;
       @(posedge clk);
-      rd_ready <= 1'b0;
       push_random_slot_bursts(60, 8, 24, 6, 0);
       readout(9);
       while (!rd_valid)
@@ -1137,8 +1140,6 @@ module fbe_tb;
           wait_cycles(600);
           if (accepted_in_rd_stall == accepted_before)
             fail("no beat accepted while the readout stream was stalled");
-          @(posedge clk);
-          rd_ready <= 1'b1;
           rd_mode = RD_READY;
         end
       join
@@ -1179,9 +1180,8 @@ module fbe_tb;
       check_row_range(0, 1023, "every row after a clear in mid-burst");
 
       // clear while a readout streams
-      rd_mode = RD_MANUAL;
+      rd_mode = RD_STOPPED;
       @(posedge clk);
-      rd_ready <= 1'b0;
       readout(200);
       while (!rd_valid)
         @(posedge clk);
@@ -1192,8 +1192,6 @@ module fbe_tb;
       if (status[STATUS_IDLE])
         fail($sformatf("STATUS.IDLE set during the sweep (STATUS 0x%08h)", status));
       $display("note: STATUS 0x%08h read during the sweep after a CLEAR", status);
-      @(posedge clk);
-      rd_ready <= 1'b1;
       rd_mode = RD_RANDOM;
       wait_readouts("clear while streaming");
       settle("clear while streaming");
@@ -1382,9 +1380,8 @@ module fbe_tb;
       settle("rst_n prefill");
       push_random_slot_bursts(300, 0, 128, 12, 1);
       wait_cycles(900);
-      rd_mode = RD_MANUAL;
+      rd_mode = RD_STOPPED;
       @(posedge clk);
-      rd_ready <= 1'b0;
       readout(3);
       while (!rd_valid)
         @(posedge clk);
@@ -1485,9 +1482,8 @@ module fbe_tb;
       // cfg_rst_n in mid-traffic, with a read in flight and a readout streaming
       push_random_slot_bursts(400, 0, 128, 12, 2);
       wait_cycles(500);
-      rd_mode = RD_MANUAL;
+      rd_mode = RD_STOPPED;
       @(posedge clk);
-      rd_ready <= 1'b0;
       readout(5);
       while (!rd_valid)
         @(posedge clk);
@@ -1539,9 +1535,8 @@ module fbe_tb;
       check_row_range(0, 127, "rows after cfg_rst_n");
 
       // a READOUT waiting behind a stalled stream when the register port is reset
-      rd_mode = RD_MANUAL;
+      rd_mode = RD_STOPPED;
       @(posedge clk);
-      rd_ready <= 1'b0;
       readout(30);
       while (!rd_valid)
         @(posedge clk);
@@ -1554,8 +1549,6 @@ module fbe_tb;
       join
       if (ok)
         fail("a READOUT behind a stalled stream was acknowledged before the stream ended");
-      @(posedge clk);
-      rd_ready <= 1'b1;
       rd_mode = RD_READY;
       readout(31);
       readout(32);
