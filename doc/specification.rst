@@ -96,7 +96,8 @@ Lane start, ``fbe_directory`` to each ``fbe_lane``
 
 =====================  =====  ============================================
 ``start_valid[L]``     1      the next burst goes to lane L
-``start_ready[L]``     1      lane L has a free buffer set (registered)
+``start_ready[L]``     1      lane L has a free buffer set and no set
+                              loading or merging (registered)
 ``start_row``          10     row, shared by every lane
 ``start_head``         11     head pointer of the stored list
 ``start_nodes``        5      stored nodes, 0 to 16
@@ -291,6 +292,13 @@ The run count after each step is the output list's length plus the loaded runs
 not absorbed. It is checked one cycle after the step. If it exceeds 32, the row
 becomes a full-row fail, even if a later step would join runs again (DR-2).
 
+The stored runs count towards the limit even while they are still loading.
+The lane keeps the highest balance of runs appended less runs absorbed over
+the burst's steps, and once the load is complete compares that peak plus the
+stored run count with 32. A lane that counted only the loaded runs would miss
+the case of the protocol model's counterexample, a step taken during the load
+that raises the total above 32 and a later step that joins runs again.
+
 At writeback the final list is the sorted merge of the surviving loaded runs
 and the output list, which never touch each other. The lane reuses the loaded
 nodes in list order, takes any extra nodes from the free lists before it
@@ -361,3 +369,23 @@ that cross between the clock domains are the register port's request and
 acknowledge levels, each through a two-flop synchronizer. The address, data
 and read data that go with them are held still in registers while the levels
 are up.
+
+Rules settled by the protocol models
+------------------------------------
+
+The Murphi models of row ownership and of the lane pipeline
+(``make model``) settled these points, and the protocol model notes give the
+details.
+
+* A node is granted only from a bank's ready slot, after its link read has
+  returned. While a bank's link read is outstanding the bank takes no frees,
+  so the head cannot move under the read.
+* The pool is empty when no bank has a ready node, every free-list count is
+  zero and no link read is outstanding.
+* A set writes back only once its load is complete. An empty last step needs
+  no column, so it can be taken before the load ends.
+* A waiting readout blocks later bursts to its row from the moment it asks for
+  the row.
+* The stage ahead of the merge loop can hold more runs than one step, because
+  stored runs between the step's runs stay inside its span, so its registers
+  are sized to the list plus a step.
