@@ -1088,6 +1088,94 @@ module fbe_tb;
       for (int row = 100; row < 200; row++)
         rows.push_back(row);
       check_rows(rows, "random dense rows");
+
+      // runs inside stored runs and against their ends, over every lane
+      clear_bitmap();
+      settle("clear before touching merges");
+      for (int batch = 0; batch < 3; batch++)
+        touching_merges(600 + 40 * batch, 40, 8);
+    endtask
+
+    // TOUCHING MERGES
+    // A list of 29 to 32 runs is spread over a column span of its own, so that
+    // starts and ends take every column bit. Each run is at least three columns
+    // long with at least two free columns on either side.
+    function automatic void spread_list(int row, ref run_queue_t runs);
+      int count = 29 + row % 4;
+      int span = rnd_range(6 * count, 4095);
+      int base = rnd_range(0, 4095 - span);
+      int width = span / count;
+      runs.delete();
+      for (int k = 0; k < count; k++) begin
+        run_t run;
+        int offset = rnd_range(0, width - 5);
+        run.first = base + k * width + offset;
+        run.last = run.first + rnd_range(2, width - 3 - offset);
+        runs.push_back(run);
+      end
+    endfunction
+
+    // One burst with runs inside a random subset of the stored runs or against
+    // their ends, so that each run's place in its step of four shifts against
+    // the stored entry that it touches. Runs that grow stay clear of their
+    // neighbours.
+    function automatic run_queue_t push_touching_burst(int row, run_queue_t stored);
+      run_queue_t added;
+      foreach (stored[k]) begin
+        run_t run;
+        int low_gap = (k == 0) ? stored[k].first : stored[k].first - stored[k - 1].last - 1;
+        int high_gap = (k == stored.size() - 1) ? 4095 - stored[k].last : stored[k + 1].first - stored[k].last - 1;
+        if (rnd_range(0, 9) < 4)
+          continue;
+        run = stored[k];
+        case (rnd_range(0, 9))
+          0: run.last--;
+          1: run.first++;
+          2: begin
+            run.first = run.first + rnd_range(0, run.last - run.first);
+            run.last = run.first;
+          end
+          3: begin
+            if (high_gap >= 3) begin
+              run.first = run.last + 1;
+              run.last = run.first;
+              stored[k].last++;
+            end
+          end
+          4: begin
+            if (low_gap >= 3) begin
+              run.last = run.first - 1;
+              run.first = run.last;
+              stored[k].first--;
+            end
+          end
+          default: begin
+            run.first++;
+            run.last--;
+          end
+        endcase
+        added.push_back(run);
+      end
+      push_runs(row, added, 0);
+      return stored;
+    endfunction
+
+    task automatic touching_merges(int first_row, int row_count, int passes);
+      run_queue_t lists[int];
+      int rows[$];
+      for (int row = first_row; row < first_row + row_count; row++) begin
+        run_queue_t runs;
+        spread_list(row, runs);
+        lists[row] = runs;
+        push_runs(row, runs, 0);
+        rows.push_back(row);
+      end
+      for (int pass = 0; pass < passes; pass++)
+        foreach (rows[k])
+          lists[rows[k]] = push_touching_burst(rows[k], lists[rows[k]]);
+      settle("touching merges");
+      check_pool_margin("touching merges");
+      check_rows(rows, "touching merges");
     endtask
 
     // READOUT UNDER CAPTURE
