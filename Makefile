@@ -13,7 +13,7 @@ export PDK_ROOT
 SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan scan pdn place long_life_lef model bench early clean FORCE
+.PHONY: synth floorplan scan pdn place cts grt route gds clock_checks clock_cases long_life_lef model bench early clean FORCE
 
 include tools/flow.mk
 include tests/verify.mk
@@ -98,6 +98,70 @@ $(BUILD)/4_place.odb $(BUILD)/4_place.def &: $(STAMPS)/4_place.md5
 	$(call layout_run,flow/place.tcl,4_place)
 	test -s $(BUILD)/4_place.odb
 	test -s $(BUILD)/4_place.def
+
+# CLOCK TREE AND ROUTING
+# From the clock tree on, the stages time the slow, fast and typical views of the cells and SRAMs.
+CORNER_VIEWS := $(foreach corner,fast_1p32V_m40C typ_1p20V_25C,$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(corner).lib) \
+  $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib $(KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+ROUTE_INPUTS := $(LAYOUT_INPUTS) flow/corners.tcl flow/clock_taps.tcl $(CORNER_VIEWS)
+
+cts: $(BUILD)/5_cts.odb
+grt: $(BUILD)/5_1_grt.odb
+route: $(BUILD)/6_route.odb
+
+$(STAMPS)/5_cts.md5: $(BUILD)/4_place.odb FORCE
+	$(call content_stamp,$(BUILD)/4_place.odb flow/cts.tcl $(ROUTE_INPUTS),$(LAYOUT_VERSION))
+
+$(BUILD)/5_cts.odb: $(STAMPS)/5_cts.md5
+	$(call layout_run,flow/cts.tcl,5_cts)
+	test -s $@
+
+$(STAMPS)/5_1_grt.md5: $(BUILD)/5_cts.odb FORCE
+	$(call content_stamp,$(BUILD)/5_cts.odb flow/grt.tcl $(ROUTE_INPUTS),$(LAYOUT_VERSION))
+
+$(BUILD)/5_1_grt.odb: $(STAMPS)/5_1_grt.md5
+	$(call layout_run,flow/grt.tcl,5_1_grt)
+	test -s $@
+
+$(STAMPS)/6_route.md5: $(BUILD)/5_1_grt.odb FORCE
+	$(call content_stamp,$(BUILD)/5_1_grt.odb flow/route.tcl $(ROUTE_INPUTS),$(LAYOUT_VERSION))
+
+$(BUILD)/6_route.odb $(BUILD)/final.def $(BUILD)/final.v &: $(STAMPS)/6_route.md5
+	$(call layout_run,flow/route.tcl,6_route)
+	test -s $(BUILD)/6_route.odb
+	test -s $(BUILD)/final.def
+	test -s $(BUILD)/final.v
+
+# GDS
+# KLayout reads the routed DEF with the layout's LEFs and the platform's layer map and puts in the PDK's layout of
+# every cell and SRAM.
+SRAM_LEFS := $(foreach macro,$(MACROS),$(firstword $(wildcard $(PLATFORM)/lef/$(macro).lef) $(KIT)/sg13g2_sram/lef/$(macro).lef))
+GDS_LEFS := $(TECH_LEF) $(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
+CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
+LAYER_MAP := $(PLATFORM)/sg13g2.map
+KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
+
+gds: $(BUILD)/final.gds
+
+$(STAMPS)/gds.md5: $(BUILD)/final.def FORCE
+	$(call content_stamp,$(BUILD)/final.def flow/gds.py $(GDS_LEFS) $(CELL_GDS) $(LAYER_MAP),$(KLAYOUT_VERSION))
+
+$(BUILD)/final.gds: $(STAMPS)/gds.md5
+	klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/final.def -rd gds_file=$@ -rd map_file=$(LAYER_MAP) \
+	  -rd lef_files="$(GDS_LEFS)" -rd cell_gds="$(CELL_GDS)" 2>&1 | grep -v "No mapping for purpose 'BLOCKAGE'" | tee $(LOGS)/7_gds.log
+	test -s $@
+
+# CLOCK CHECKS
+# Insertion delay and skew at every corner, and the trunk layers and widths, on the routed database. clock_cases
+# shows both checks failing on edited databases.
+LAYOUT_SCRIPT = FLOW_BUILD=$(BUILD) FLOW_THREADS=$(LAYOUT_THREADS) $(LAYOUT_TOOL) -no_init -no_splash -exit
+
+clock_checks: $(BUILD)/6_route.odb
+	CHECK_DB=$(BUILD)/6_route.odb $(LAYOUT_SCRIPT) scripts/check_clock_tree.tcl 2>&1 | tee $(LOGS)/check_clock_tree.log
+	CHECK_DB=$(BUILD)/6_route.odb $(LAYOUT_SCRIPT) scripts/check_trunks.tcl 2>&1 | tee $(LOGS)/check_trunks.log
+
+clock_cases: $(BUILD)/5_cts.odb $(BUILD)/6_route.odb
+	LAYOUT="$(LAYOUT_SCRIPT)" sh tests/cases/clock_checks_miss.sh
 
 # MODEL AND SIGN-OFF
 model:

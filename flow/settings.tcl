@@ -166,3 +166,67 @@ set spare_cells {
 }
 set tie_low sg13g2_tielo
 set tie_low_pin L_LO
+
+# WIRE ESTIMATES
+# The open flow's fit gives Metal5 0.086 fF/um and Metal4 and Metal5 0.63 to 0.68 ohm/um. The long wires on these
+# layers are the clock trunks at double width, for which the kit's extraction of this block gives 0.160 fF/um on
+# Metal4 and 0.140 on Metal5 (signals 0.154 and 0.150), and the technology LEF's 0.103 ohm/sq gives 0.26 ohm/um.
+# Estimates from the clock tree on take these values, so that the tree is balanced for the trunks that the router
+# draws. Signals on these layers are then estimated a little fast, by their wire resistance alone.
+set layer_rc {Metal4 {2.58E-04 1.60E-04} Metal5 {2.58E-04 1.45E-04}}
+
+# TIMING SCENES
+# From the clock tree on, repair times both modes at the slow and the fast corner, as sign-off does. scan_en then
+# keeps its case value in each mode, and the shift paths get their hold repair in the shift mode. The clock tree
+# check also reads the typical corner, at which sign-off judges the clock slew.
+set fast_liberty [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+set typical_liberty [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+foreach master $sram_masters {
+  lappend fast_liberty $kit_dir/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+  lappend typical_liberty $kit_dir/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
+}
+set mode_sdc [dict create func $sdc_file shift $project_dir/constraints/fbe_shift.sdc]
+set repair_scenes {func slow func fast shift slow shift fast}
+
+# CLOCK TREE
+set cts_cluster_size 8
+set clock_root_buffer sg13g2_buf_8
+
+# The SRAM read paths are the longest of the block, so each SRAM's clock pins hang on a buffer of their own, fed from
+# the tree level that lets them lead the mean register arrival by 0.3 to 0.4 ns at the slow corner. The lead aims low
+# in that range, because the skew limit takes in the SRAM pins too. The search takes the first tap within the
+# tolerance and stays within three levels of the SRAM's own net, because the nets further up span much of the block
+# and a tap there loads the whole tree with its wire. Repair and routing move the leads by tens of picoseconds, so
+# the buffers are sized once more after each. They go from the slowest to the fastest.
+set sram_clock_lead 0.33
+set sram_clock_tolerance 0.03
+set sram_clock_levels 3
+set sram_clock_buffers {
+  sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+}
+set sram_clock_prefix sram_clock_
+set sram_clock_pad sg13g2_buf_1
+set sram_pad_prefix sram_pad_
+
+# Hold into the SRAMs needs a margin of 0.1 ns at sign-off.
+set hold_margin 0.1
+
+# Limits of the clock tree check, at every corner, SRAM clock pins included
+set clock_insertion_limit 3.0
+set clock_skew_limit 0.6
+
+# ROUTING
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# Antenna repair keeps 30% below the allowed ratios.
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+
+# Clock trunks run on these layers at double width. A trunk wire below them is a way into a pin when it lies within
+# this reach of one of the net's pins: where the double-width track above a cell pin is taken, the router climbs to
+# the trunk layers a few microns away.
+set trunk_layers {Metal4 Metal5}
+set trunk_pin_reach 5.0
+
+# Plain fill only: decap cells break rule M1.b.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

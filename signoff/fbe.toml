@@ -42,3 +42,8 @@ scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "outside resets, released through the reset synchronizers"
+
+# DECKS
+# The extra rules run on one core for over an hour at this size, and a release of over 10,000 cells leaves them out.
+[decks]
+extra_rules = false

@@ -1,0 +1,171 @@
+proc mean_register_arrival {clock scene} {
+  set sum 0.0
+  set count 0
+  foreach pin [clock_sinks $clock] {
+    if {[is_sram_pin $pin]} {
+      continue
+    }
+    set arrival [clock_arrival $pin $scene]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + [lindex $arrival 0]}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc load_count {net} {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# Nets of the tree from the SRAM's own up to the root, through buffers only
+proc tree_levels {net} {
+  set levels [list $net]
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      break
+    }
+    set cell [lindex [get_lib_cells */[[[$driver getInst] getMaster] getName]] 0]
+    if {![get_property $cell is_buffer]} {
+      break
+    }
+    set input ""
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq ""} {
+      break
+    }
+    set net $input
+    lappend levels $net
+  }
+  return $levels
+}
+
+proc tap_lead {probe mean} {
+  return [expr {$mean - [lindex [clock_arrival $probe func_slow] 0]}]
+}
+
+# Sizes a tap buffer for the lead nearest the target and returns the miss, the cell, the lead and the lead of the
+# slowest cell. Sizing stops at the first cell whose lead passes the target, since faster ones only lead more.
+proc size_tap {buffer probe mean estimate} {
+  set db [ord::get_db]
+  set best ""
+  set slowest ""
+  foreach master $::sram_clock_buffers {
+    $buffer swapMaster [$db findMaster $master]
+    if {$estimate ne ""} {
+      estimate_parasitics $estimate
+    }
+    set lead [tap_lead $probe $mean]
+    if {$slowest eq ""} {
+      set slowest $lead
+    }
+    set miss [expr {abs($lead - $::sram_clock_lead)}]
+    if {$best eq "" || $miss < [lindex $best 0]} {
+      set best [list $miss $master $lead]
+    }
+    if {$lead >= $::sram_clock_lead} {
+      break
+    }
+  }
+  $buffer swapMaster [$db findMaster [lindex $best 1]]
+  return [list {*}$best $slowest]
+}
+
+
+# Tap buffers of the SRAM clock pins, each with its SRAM and one of the clock pins it drives, through a pad buffer
+# where the tap has one
+proc sram_taps {} {
+  set taps {}
+  foreach buffer [[block] getInsts] {
+    if {![string match $::sram_clock_prefix* [$buffer getName]]} {
+      continue
+    }
+    set net [[$buffer findITerm X] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match $::sram_pad_prefix* [[$iterm getInst] getName]]} {
+        set net [[[$iterm getInst] findITerm X] getNet]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend taps [list [$iterm getInst] $buffer [timing_pin $iterm]]
+        break
+      }
+    }
+  }
+  return $taps
+}
+
+# Taps whose lead is out of the tolerance are sized again at the level they hang on, and the resized ones are
+# returned. A tap that leads too far even with its slowest cell gets a pad buffer in front of its SRAM pins, whose
+# input net takes the trunk rule of the tree. Without an estimate the wires keep the parasitics that they have.
+proc retune_sram_taps {clock estimate report} {
+  if {$estimate ne ""} {
+    estimate_parasitics $estimate
+  }
+  set mean [mean_register_arrival $clock func_slow]
+  report_line $report [format "%s: mean register arrival %.3f ns at the slow corner" $clock $mean]
+  set trunk_rule "NULL"
+  foreach net [[block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      set trunk_rule [$net getNonDefaultRule]
+      break
+    }
+  }
+  set resized {}
+  foreach tap [sram_taps] {
+    lassign $tap inst buffer probe
+    set lead [tap_lead $probe $mean]
+    if {abs($lead - $::sram_clock_lead) > $::sram_clock_tolerance} {
+      set old_master [$buffer getMaster]
+      unset_dont_touch [get_cells [$buffer getName]]
+      lassign [size_tap $buffer $probe $mean $estimate] miss master new_lead
+      if {$miss > $::sram_clock_tolerance && $new_lead > $::sram_clock_lead && [sta::sta_to_db_inst [$probe instance]] eq $inst
+          && [[[sta::sta_to_db_pin $probe] getNet] getName] eq [$buffer getName]} {
+        set loads {}
+        foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend loads [get_full_name [timing_pin $iterm]]
+          }
+        }
+        lassign [$buffer getLocation] x y
+        insert_buffer -buffer_cell $::sram_clock_pad -load_pins $loads -buffer_name $::sram_pad_prefix[$buffer getName] \
+          -net_name $::sram_pad_prefix[$buffer getName] -location [list [microns $x] [microns $y]]
+        if {$trunk_rule ne "NULL"} {
+          [[$buffer findITerm X] getNet] setNonDefaultRule $trunk_rule
+        }
+        lassign [size_tap $buffer $probe $mean $estimate] miss master new_lead
+        report_line $report "[$inst getName]: a pad buffer added behind [$buffer getName]"
+      }
+      if {$miss < abs($lead - $::sram_clock_lead)} {
+        set lead $new_lead
+        lappend resized $buffer
+      } else {
+        $buffer swapMaster $old_master
+      }
+      set_dont_touch [get_cells [$buffer getName]]
+    }
+    report_line $report [format "%s: clock lead %.3f ns (%s)" [$inst getName] $lead [[$buffer getMaster] getName]]
+  }
+  return $resized
+}

@@ -1,0 +1,175 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] clock_taps.tcl]
+
+read_scenes $build_dir/4_place.odb $repair_scenes
+set report $report_dir/cts.txt
+file delete $report
+
+set_routing_layers -signal $signal_layers -clock $signal_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+estimate_parasitics -placement
+
+# CLOCK TREES
+# The trunk rule goes on before routing, once every repair that may add clock buffers is done.
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -apply_ndr none
+
+# A clock whose port still drives registers directly got no tree, which sign-off refuses.
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set net [[[block] findBTerm [get_full_name $source]] getNet]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
+        incr registers
+      }
+    }
+    if {$registers > 1} {
+      insert_buffer -net [$net getName] -buffer_cell $clock_root_buffer \
+        -buffer_name [get_name $clock]_root -net_name [get_name $clock]_root
+      report_line $report "[get_name $clock]: no tree over $registers clock pins, a root buffer added"
+    }
+  }
+}
+
+set ::clock_tree_built 1
+read_scene_constraints $repair_scenes
+estimate_parasitics -placement
+
+# SRAM CLOCK TAPS
+# Each SRAM gets one buffer for its clock pins. Tap levels are tried from the SRAM's own net upwards until the lead
+# is within the tolerance, else the nearest lead is kept. A level with room for no more loads is passed over.
+set db [ord::get_db]
+set main_clock [lindex $scan_domains 0]
+set mean [mean_register_arrival $main_clock func_slow]
+report_line $report [format "%s: mean register arrival %.3f ns at the slow corner" $main_clock $mean]
+set tap_count 0
+foreach inst [macros_of *] {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && $net ne "NULL" && [driver_of $net] ne ""} {
+      if {[sta::is_clock [timing_pin $iterm]]} {
+        lappend pins $iterm
+      }
+    }
+  }
+  if {![llength $pins]} {
+    continue
+  }
+  set probe [timing_pin [lindex $pins 0]]
+  set before [tap_lead $probe $mean]
+  set leaf [[lindex $pins 0] getNet]
+  set levels [lrange [tree_levels $leaf] 0 $sram_clock_levels]
+
+  set x 0
+  set y 0
+  foreach iterm $pins {
+    set box [$iterm getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $pins]}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2 / [llength $pins]}]
+  }
+  set buffer [odb::dbInst_create [block] [$db findMaster [lindex $sram_clock_buffers 0]] $sram_clock_prefix$tap_count]
+  incr tap_count
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create [block] [$buffer getName]]
+  $output setSigType CLOCK
+  [$buffer findITerm X] connect $output
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $output
+  }
+
+  set best ""
+  foreach level $levels {
+    if {$level ne $leaf && [load_count $level] >= $cts_cluster_size} {
+      continue
+    }
+    [$buffer findITerm A] connect $level
+    lassign [size_tap $buffer $probe $mean -placement] miss master lead slowest
+    if {$best eq "" || $miss < [lindex $best 0]} {
+      set best [list $miss $master $lead $level]
+    }
+    [$buffer findITerm A] disconnect
+    if {$miss <= $sram_clock_tolerance || $slowest > $sram_clock_lead} {
+      break
+    }
+  }
+  lassign $best miss master lead level
+  [$buffer findITerm A] connect $level
+  $buffer swapMaster [$db findMaster $master]
+
+  # A leaf buffer that drove the SRAM alone is left without loads.
+  set net $leaf
+  while {[load_count $net] == 0} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      break
+    }
+    set idle [$driver getInst]
+    set input ""
+    foreach iterm [$idle getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
+    }
+    report_line $report "[$idle getName] drives nothing once the SRAM is tapped, removed"
+    odb::dbInst_destroy $idle
+    odb::dbNet_destroy $net
+    if {$input eq ""} {
+      break
+    }
+    set net $input
+  }
+  report_line $report [format "%s: %s on %s (%d levels up), clock lead %.3f ns (%.3f before)" [$inst getName] \
+    $master [$level getName] [lsearch $levels $level] $lead $before]
+}
+foreach tap [sram_taps] {
+  set_dont_touch [get_cells [[lindex $tap 1] getName]]
+}
+estimate_parasitics -placement
+
+# TIMING REPAIR
+# The port budgets follow the tree, so the constraints are read once more before repair.
+read_scene_constraints $repair_scenes
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+
+# SRAM CLOCK LEADS AFTER REPAIR
+# Repair moves the leads by a few tens of picoseconds. Taps that it took out of the tolerance are sized again, then
+# the paths that this touches are repaired.
+if {[llength [retune_sram_taps $main_clock -placement $report]]} {
+  estimate_parasitics -placement
+  repair_timing -setup -skip_last_gasp
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+}
+check_placement -verbose
+global_connect
+write_stage 5_cts
+
+# FIGURES
+estimate_parasitics -placement
+set timing_report $report_dir/cts_timing.txt
+file delete $timing_report
+foreach {mode corner} $repair_scenes {
+  set scene ${mode}_$corner
+  report_line $report [format "%s: worst setup slack %.3f ns, total %.3f ns; worst hold slack %.3f ns, total %.3f ns" \
+    $scene [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
+    [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
+  report_checks -path_delay max -scenes $scene -group_path_count 3 >> $timing_report
+  report_checks -path_delay min -scenes $scene -group_path_count 3 >> $timing_report
+}
+set cells 0
+foreach inst [[block] getInsts] {
+  if {![is_macro $inst]} {
+    incr cells
+  }
+}
+report_line $report "cells after the tree and repair: $cells"

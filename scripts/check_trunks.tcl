@@ -1,0 +1,127 @@
+source [file join [file dirname [info script]] .. flow common.tcl]
+source [file join [file dirname [info script]] .. flow corners.tcl]
+source [file join [file dirname [info script]] .. constraints long_life_layout.tcl]
+
+set database [setting_from_env CHECK_DB $build_dir/6_route.odb]
+
+set misses {}
+proc miss {text} {
+  lappend ::misses $text
+  puts "MISS: $text"
+}
+
+if {![file exists $database]} {
+  miss "no database at $database"
+  puts "trunk check: [llength $misses] misses"
+  exit 1
+}
+
+# The trunk walk looks library cells up by name, so a single corner is read.
+set ::clock_tree_built 1
+read_scenes $database {func slow}
+puts "checking $database"
+
+# A wire below the trunk layers is a way into a pin when it lies within reach of one of the net's pins.
+proc pin_boxes {net} {
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    lappend boxes [$iterm getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend boxes [$bterm getBBox]
+  }
+  return $boxes
+}
+
+proc pin_distance {shape boxes} {
+  set nearest ""
+  foreach box $boxes {
+    set dx [expr {max(0, [$box xMin] - [$shape xMax], [$shape xMin] - [$box xMax])}]
+    set dy [expr {max(0, [$box yMin] - [$shape yMax], [$shape yMin] - [$box yMax])}]
+    set distance [expr {max($dx, $dy)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  return $nearest
+}
+
+# TRUNK NETS
+set tech [[ord::get_db] getTech]
+set least_width [dict create]
+foreach layer $trunk_layers {
+  dict set least_width $layer [expr {2 * [[$tech findLayer $layer] getWidth]}]
+}
+set reach [dbu $trunk_pin_reach]
+set trunks [long_life::trunk_nets]
+puts "[llength $trunks] clock trunk nets, from the clock ports to the last buffer level"
+if {![llength $trunks]} {
+  miss "no clock trunk net found"
+}
+
+set unrouted {}
+set unruled {}
+set off_layer {}
+set narrow {}
+set trunk_length 0
+set stub_length 0
+foreach net $trunks {
+  set name [$net getName]
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    lappend unruled $name
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    lappend unrouted $name
+    continue
+  }
+  set boxes [pin_boxes $net]
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      continue
+    }
+    set layer [[$shape getTechLayer] getName]
+    set width [expr {min([$shape getDX], [$shape getDY])}]
+    set length [expr {max([$shape getDX], [$shape getDY])}]
+    set near_pin [expr {[pin_distance $shape $boxes] <= $reach}]
+    if {[dict exists $least_width $layer]} {
+      if {[$shapes isPatch] || $near_pin} {
+        continue
+      }
+      set trunk_length [expr {$trunk_length + $length}]
+      if {$width < [dict get $least_width $layer]} {
+        lappend narrow [format "%s: %.2f um of %s at %.2f um width" $name [microns $length] $layer [microns $width]]
+      }
+    } elseif {$near_pin} {
+      set stub_length [expr {$stub_length + $length}]
+    } else {
+      lappend off_layer [format "%s: %.2f um of %s at (%.1f, %.1f)" $name [microns $length] $layer \
+        [microns [$shape xMin]] [microns [$shape yMin]]]
+    }
+  }
+}
+puts [format "trunk wire on %s: %.0f um; ways into pins below them: %.0f um" [join $trunk_layers " and "] \
+  [microns $trunk_length] [microns $stub_length]]
+
+# VERDICT
+foreach {list text} [list \
+  $unrouted "trunk nets have no wire" \
+  $unruled "trunk nets lack the trunk rule" \
+  $off_layer "wires of trunk nets leave [join $trunk_layers { and }] away from a pin" \
+  $narrow "trunk wires on [join $trunk_layers { and }] are under double width"] {
+  if {[llength $list]} {
+    miss "[llength $list] $text, first [lindex $list 0]"
+    foreach item [lrange $list 1 4] {
+      puts "  also $item"
+    }
+  }
+}
+if {[llength $misses]} {
+  puts "trunk check: [llength $misses] misses"
+  exit 1
+}
+puts "trunk check: passed"
+exit 0

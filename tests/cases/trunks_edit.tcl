@@ -1,0 +1,49 @@
+source [file join [file dirname [info script]] .. .. flow common.tcl]
+
+set source_db [setting_from_env EDIT_FROM $build_dir/6_route.odb]
+set target_def [setting_from_env EDIT_TO $build_dir/cases/trunks_edited.def]
+file mkdir [file dirname $target_def]
+read_db $source_db
+set tech [[ord::get_db] getTech]
+
+# Four routed trunk nets, by name
+set trunks {}
+foreach net [[block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL" && [string match clknet_* [$net getName]]} {
+    lappend trunks [list [$net getName] $net]
+  }
+}
+lassign [lmap entry [lrange [lsort -index 0 $trunks] 0 3] {lindex $entry 1}] unrouted unruled low narrow
+
+# A trunk net that lost its wire
+odb::dbWire_destroy [$unrouted getWire]
+puts "removed the wire of [$unrouted getName]"
+
+# A trunk net without the trunk rule
+$unruled setNonDefaultRule NULL
+puts "removed the trunk rule of [$unruled getName]"
+
+# Trunk nets rerouted as one straight wire from the driver to a load, on Metal3 and at single width on Metal5
+proc reroute {net layer} {
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {[$iterm isOutputSignal]} {
+      set from [list $x $y]
+    } else {
+      set to [list $x $y]
+    }
+  }
+  odb::dbWire_destroy [$net getWire]
+  $net setNonDefaultRule NULL
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  $encoder newPath [[[ord::get_db] getTech] findLayer $layer] ROUTED
+  $encoder addPoint [lindex $from 0] [lindex $from 1]
+  $encoder addPoint [lindex $to 0] [lindex $from 1]
+  $encoder end
+  puts "rerouted [$net getName] on $layer"
+}
+reroute $low Metal3
+reroute $narrow Metal5
+
+write_def $target_def
