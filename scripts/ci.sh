@@ -31,30 +31,59 @@ pending_lists() {
 }
 
 flow_gate() {
-  local report=build/fbe/reports/place_timing.txt
+  local placed=${GATE_PLACED:-build/fbe/reports/place_timing.txt}
+  local routed=${GATE_ROUTED:-build/fbe/reports/route.txt}
   local slack
-  slack=$(awk '/^worst slack max/ {print $4}' "$report")
+  slack=$(awk '/^worst slack max/ {print $4}' "$placed")
   if [ -z "$slack" ]; then
-    echo "no setup slack in $report"
+    echo "no setup slack in $placed"
     return 1
   fi
   echo "placement setup slack at the slow corner: $slack ns"
   if awk -v s="$slack" 'BEGIN {exit !(s < 0)}'; then
-    pending_lists flow_setup_slack || { echo "negative slack that signoff/pending does not list"; return 1; }
+    pending_lists flow_setup_slack || { echo "negative placement slack that signoff/pending does not list"; return 1; }
   fi
+  if ! grep -q '^func_slow: worst setup slack' "$routed"; then
+    echo "no routed timing in $routed"
+    return 1
+  fi
+  grep -E '^(func|shift)_(slow|fast): worst setup slack' "$routed"
+  if grep -E '^(func|shift)_(slow|fast): worst setup slack' "$routed" \
+      | awk '{for (i = 1; i <= NF; i++) if ($i == "slack" && $(i + 1) + 0 < 0) bad = 1} END {exit !bad}'; then
+    pending_lists flow_routed_slack || { echo "negative routed slack that signoff/pending does not list"; return 1; }
+  fi
+  local violations
+  violations=$(awk -F': ' '/^router violations/ {value = $2} END {print value}' "$routed")
+  echo "router violations: ${violations:-missing}"
+  if [ -z "$violations" ]; then
+    return 1
+  fi
+  if [ "$violations" -ne 0 ]; then
+    pending_lists flow_router_violations || { echo "router violations that signoff/pending does not list"; return 1; }
+  fi
+}
+
+# A bad routed report must fail the gate once.
+gate_case() {
+  if GATE_ROUTED=tests/cases/route_negative.txt flow_gate; then
+    echo "the gate passed a report with negative slack and router violations"
+    return 1
+  fi
+  echo "the gate failed on tests/cases/route_negative.txt as expected"
 }
 
 # FUNCTION
 step function signoff run signoff/fbe.toml --only lock,design,bench,mutants --out build/signoff/ci_function
 
 # FLOW AT FULL SIZE
-step flow make place LAYOUT_THREADS="$threads" SYNTH_THREADS=4
+step flow make route LAYOUT_THREADS="$threads" SYNTH_THREADS=4
 step flow_gate flow_gate
+step flow_gate_case gate_case
 step floorplan_check make floorplan_check
 step floorplan_check_cases make floorplan_check_cases
 
 # EQUIVALENCE OF THE LAST NETLIST
-step equivalence make equiv NETLIST=build/verif/netlist/4_place.v
+step equivalence make equiv NETLIST=build/verif/netlist/final.v
 
 # EARLY SIGN-OFF ON THE PLACED DESIGN
 step early signoff run signoff/fbe.toml --early build/fbe/4_place.def --out build/signoff/ci_early
