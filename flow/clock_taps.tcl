@@ -150,7 +150,7 @@ proc retune_sram_taps {clock estimate report} {
         }
         lassign [$buffer getLocation] x y
         insert_buffer -buffer_cell $::sram_clock_pad -load_pins $loads -buffer_name $::sram_pad_prefix[$buffer getName] \
-          -net_name $::sram_pad_prefix[$buffer getName] -location [list [microns $x] [microns $y]]
+          -net_name $::sram_pad_prefix[$buffer getName]_net -location [list [microns $x] [microns $y]]
         if {$trunk_rule ne "NULL"} {
           [[$buffer findITerm X] getNet] setNonDefaultRule $trunk_rule
         }

@@ -75,7 +75,8 @@ foreach inst [macros_of *] {
   incr tap_count
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create [block] [$buffer getName]]
+  # The net takes a name of its own, since netlist readers refuse a cell and a net of one name.
+  set output [odb::dbNet_create [block] [$buffer getName]_net]
   $output setSigType CLOCK
   [$buffer findITerm X] connect $output
   foreach iterm $pins {
