@@ -20,6 +20,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The tester holds both resets released while it shifts, or every chain would clear. rst_n also clears the
+# register port's handshake, so timing it here would make a path from a clk input into cfg_clk registers.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports cfg_rst_n]
+
 # DRIVE AND LOAD
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
@@ -34,8 +39,7 @@ set port_reference [at_mean_arrival cfg_clk]
 
 # CORE DOMAIN PORTS
 # The tester drives every port in step with its clock during shift. Scan chain 30 and the register port belong to
-# cfg_clk, everything else to clk. With test_mode high the resets reach every reset pin straight from their ports,
-# so they are timed as inputs of their domain here.
+# cfg_clk, everything else to clk.
 set core_inputs [get_ports {rst_n test_mode scan_en fail_valid fail_mask[*] fail_row[*] fail_beat[*] fail_last rd_ready}]
 set core_outputs [get_ports {fail_ready rd_valid rd_data[*]}]
 for {set chain 0} {$chain < 30} {incr chain} {

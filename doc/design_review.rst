@@ -38,8 +38,8 @@ DR-11  medium    The eight-cycle bound holds only to a run       Bound stated to
                                                                  is stated in the interface note
 DR-12  medium    The lane estimate is below its structural       Lane planned at 22,000 cells and the lane       First synthesis (``runs/001_four_lanes.rst``)
                  floor                                           count set from the first synthesis
-DR-13  medium    Two-port read at slow needs 6.60 of 6.666 ns    Capture registers at the pin edge and SRAM      Placement timing of the SRAM reads;
-                                                                 clocks 0.3 to 0.4 ns early                      clock tree stage (open)
+DR-13  medium    Two-port read at slow needs 6.60 of 6.666 ns    Capture registers at the pin edge and SRAM      SRAM clock taps in the tree stage and
+                                                                 clocks 0.3 to 0.4 ns early                      routed timing (``runs/003``)
 DR-14  medium    A full buffer that reads and writes one slot    The control never reads and writes one slot     ``elastic``; front-end unit test
                  returns undefined data                          in a cycle
 R2-1   high      A lost ``fail_last`` on the final burst holds   ``CLOSE`` command ends an open burst behind     ``framing``

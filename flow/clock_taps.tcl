@@ -116,9 +116,46 @@ proc sram_taps {} {
   return $taps
 }
 
+# A pad buffer in front of a tap's SRAM pins, whose input net takes the trunk rule of the tree, and its removal
+proc add_pad {buffer trunk_rule} {
+  set loads {}
+  foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_full_name [timing_pin $iterm]]
+    }
+  }
+  lassign [$buffer getLocation] x y
+  set name $::sram_pad_prefix[$buffer getName]
+  insert_buffer -buffer_cell $::sram_clock_pad -load_pins $loads -buffer_name $name -net_name ${name}_net \
+    -location [list [microns $x] [microns $y]]
+  if {$trunk_rule ne "NULL"} {
+    [[$buffer findITerm X] getNet] setNonDefaultRule $trunk_rule
+  }
+}
+
+proc remove_pad {buffer} {
+  set output [[$buffer findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    set pad [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match $::sram_pad_prefix* [$pad getName]]} {
+      continue
+    }
+    set pad_net [[$pad findITerm X] getNet]
+    foreach load [$pad_net getITerms] {
+      if {[$load isInputSignal]} {
+        $load disconnect
+        $load connect $output
+      }
+    }
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $pad_net
+  }
+  $output setNonDefaultRule "NULL"
+}
+
 # Taps whose lead is out of the tolerance are sized again at the level they hang on, and the resized ones are
-# returned. A tap that leads too far even with its slowest cell gets a pad buffer in front of its SRAM pins, whose
-# input net takes the trunk rule of the tree. Without an estimate the wires keep the parasitics that they have.
+# returned. A tap that leads too far and has no pad also tries the sizes with a pad buffer in front of its SRAM,
+# and keeps the pad if that comes nearer. Without an estimate the wires keep the parasitics that they have.
 proc retune_sram_taps {clock estimate report} {
   if {$estimate ne ""} {
     estimate_parasitics $estimate
@@ -136,28 +173,26 @@ proc retune_sram_taps {clock estimate report} {
   foreach tap [sram_taps] {
     lassign $tap inst buffer probe
     set lead [tap_lead $probe $mean]
-    if {abs($lead - $::sram_clock_lead) > $::sram_clock_tolerance} {
+    set miss [expr {abs($lead - $::sram_clock_lead)}]
+    if {$miss > $::sram_clock_tolerance} {
       set old_master [$buffer getMaster]
+      set padded [expr {[[sta::sta_to_db_pin $probe] getNet] ne [[$buffer findITerm X] getNet]}]
       unset_dont_touch [get_cells [$buffer getName]]
-      lassign [size_tap $buffer $probe $mean $estimate] miss master new_lead
-      if {$miss > $::sram_clock_tolerance && $new_lead > $::sram_clock_lead && [sta::sta_to_db_inst [$probe instance]] eq $inst
-          && [[[sta::sta_to_db_pin $probe] getNet] getName] eq [$buffer getName]} {
-        set loads {}
-        foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
-          if {[$iterm isInputSignal]} {
-            lappend loads [get_full_name [timing_pin $iterm]]
-          }
+      set plain [size_tap $buffer $probe $mean $estimate]
+      set best [list {*}$plain 0]
+      if {!$padded && $lead > $::sram_clock_lead} {
+        add_pad $buffer $trunk_rule
+        set with_pad [size_tap $buffer $probe $mean $estimate]
+        if {[lindex $with_pad 0] < [lindex $best 0] && [lindex $with_pad 0] < $miss} {
+          set best [list {*}$with_pad 1]
+          report_line $report "[$inst getName]: a pad buffer in front of the SRAM"
+        } else {
+          remove_pad $buffer
         }
-        lassign [$buffer getLocation] x y
-        insert_buffer -buffer_cell $::sram_clock_pad -load_pins $loads -buffer_name $::sram_pad_prefix[$buffer getName] \
-          -net_name $::sram_pad_prefix[$buffer getName]_net -location [list [microns $x] [microns $y]]
-        if {$trunk_rule ne "NULL"} {
-          [[$buffer findITerm X] getNet] setNonDefaultRule $trunk_rule
-        }
-        lassign [size_tap $buffer $probe $mean $estimate] miss master new_lead
-        report_line $report "[$inst getName]: a pad buffer added behind [$buffer getName]"
       }
-      if {$miss < abs($lead - $::sram_clock_lead)} {
+      lassign $best new_miss master new_lead slowest pad
+      if {$new_miss < $miss} {
+        $buffer swapMaster [[ord::get_db] findMaster $master]
         set lead $new_lead
         lappend resized $buffer
       } else {

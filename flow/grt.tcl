@@ -23,11 +23,7 @@ add_scenes [lrange $repair_scenes 2 end]
 # The trunks are routed in detail before any signal, on the trunk layers alone. Routed among the signals, they
 # detoured round the crowded lanes and dropped to Metal2 and Metal3 where Metal4 and Metal5 were full, and the
 # detours put the lanes' registers a quarter of a nanosecond behind the rest.
-# The trunk layers keep their whole capacity for this pass, since the signals come later.
 set_routing_layers -signal [join [list [lindex $trunk_layers 0] [lindex $trunk_layers end]] -]
-foreach layer $trunk_layers {
-  set_global_routing_layer_adjustment $layer 0
-}
 set_nets_to_route [lmap net $trunks {$net getName}]
 global_route
 lassign [split $signal_layers -] bottom_layer top_layer
@@ -36,9 +32,6 @@ report_line $report "router violations after the trunks: [detailed_route_num_drv
 
 # GLOBAL ROUTE
 set_routing_layers -signal $signal_layers
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
 set signals {}
 foreach net [[block] getNets] {
   if {[$net getNonDefaultRule] eq "NULL" && ![$net isSpecial]} {
@@ -62,7 +55,7 @@ report_slack "global route"
 # Detours and the real layers put setup behind the placement's estimate in the lanes.
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

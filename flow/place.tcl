@@ -244,6 +244,8 @@ global_connect
 write_stage 4_2_scan
 
 # REPAIR
+# Every switching port gets a buffer of its own next to its pin, as sign-off asks.
+buffer_ports
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

@@ -29,7 +29,7 @@ foreach net [[block] getNets] {
 }
 global_route -start_incremental
 set resized [retune_sram_taps [lindex $scan_domains 0] "" $report]
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 set touched [dict create]

@@ -208,8 +208,10 @@ set sram_clock_prefix sram_clock_
 set sram_clock_pad sg13g2_buf_1
 set sram_pad_prefix sram_pad_
 
-# Hold into the SRAMs needs a margin of 0.1 ns at sign-off.
+# Hold into the SRAMs needs a margin of 0.1 ns at sign-off. Setup repair on global routes and on the routed wires
+# keeps 50 ps in hand for the wires that the router changes after it.
 set hold_margin 0.1
+set setup_margin 0.05
 
 # Limits of the clock tree check, at every corner, SRAM clock pins included
 set clock_insertion_limit 3.0

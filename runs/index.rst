@@ -4,14 +4,23 @@ Runs
 One row for each run that decided something. WNS and TNS are setup at the
 slow corner in the functional mode with the long-life derates, on ideal clocks
 at placement and on the built tree after it. Hold is the worse of the slow and
-fast corners. Overflow is the global placer's final overflow. Area is the
-placed standard-cell area without macros.
+fast corners. Overflow is the global placer's final overflow at placement,
+and from the route runs on the tracks by which the final global route exceeds
+the adjusted capacity of its gcell edges (every such edge still had free
+tracks). Area is the placed standard-cell area without macros and fill.
 
 ====  ==========================  =========  ========  =========  ========  ========  ===  ==========  ===================================
 Run   Netlist                     Stage      WNS (ns)  TNS (ns)   Hold      Overflow  DRC  Area (mm2)  Record
 ====  ==========================  =========  ========  =========  ========  ========  ===  ==========  ===================================
 001   four lanes, 125,859 cells   placement  -0.359    -17.5      n/a       0.099     n/a  2.755       ``001_four_lanes.rst``
 002   three lanes, 102,090 cells  placement  +0.010    0.000      n/a       0.099     n/a  2.218       ``002_three_lanes.rst``
-003a  run 002, first tree         route      +0.062    0.000      +0.049    n/a       0    n/a         ``003_clock_and_route.rst``
-003g  run 002, SRAM taps          route      +0.043    0.000      +0.113    n/a       0    n/a         ``003_clock_and_route.rst``
+003   run 002, first tree         route      +0.051    0.000      +0.033    11,888    0    2.345       ``003_first_route.rst``
+004   run 002, no last gasp       route      -0.075    -0.308     +0.025    17,306    0    2.338       ``004_trunk_detours.rst``
+005   run 004, routed ECO         route      -0.088    -0.417     +0.114    15,087    0    2.359       ``005_routed_eco.rst``
+006   run 002, trunks first       route      +0.043    0.000      +0.113    13,890    0    2.354       ``006_trunks_first.rst``
+007   run 002, SRAMs off tree     tree       -2.325    -968.7     +0.060    n/a       n/a  n/a         ``007_sram_pins_off_tree.rst``
+008   run 002, tap pads           route      -0.014    -0.088     +0.113    8,135     0    2.332       ``008_tap_pads.rst``
+009a  run 002, make               route      +0.051    0.000      +0.113    14,610    0    n/a         ``009_make_run.rst``
+009b  run 009a, pads tried        route      +0.051    0.000      +0.113    14,610    0    2.357       ``009_make_run.rst``
 ====  ==========================  =========  ========  =========  ========  ========  ===  ==========  ===================================
+
