@@ -28,3 +28,7 @@ equiv_run = $(EQUIV_TOOL) --config $(1)
 # The check runs on the placed database, and once on each bad case, where it must fail.
 floorplan_check_run = FLOW_BUILD=$(BUILD) $(LAYOUT_TOOL) -no_init -no_splash -exit scripts/check_floorplan.tcl
 floorplan_cases_run = LAYOUT="$(LAYOUT_TOOL) -no_init -no_splash -exit" FLOW_BUILD=$(BUILD) tests/cases/expect_miss.sh
+
+# LAYOUT CHECK SCRIPTS
+# $(layout_script) SCRIPT runs a check script on a database named in the environment.
+layout_script = FLOW_BUILD=$(BUILD) FLOW_THREADS=$(LAYOUT_THREADS) $(LAYOUT_TOOL) -no_init -no_splash -exit
