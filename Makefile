@@ -154,7 +154,7 @@ $(BUILD)/final.gds: $(STAMPS)/gds.md5
 # CLOCK CHECKS
 # Insertion delay and skew at every corner, and the trunk layers and widths, on the routed database. clock_cases
 # shows both checks failing on edited databases.
-LAYOUT_SCRIPT = FLOW_BUILD=$(BUILD) FLOW_THREADS=$(LAYOUT_THREADS) $(LAYOUT_TOOL) -no_init -no_splash -exit
+LAYOUT_SCRIPT = $(layout_script)
 
 clock_checks: $(BUILD)/6_route.odb
 	CHECK_DB=$(BUILD)/6_route.odb $(LAYOUT_SCRIPT) scripts/check_clock_tree.tcl 2>&1 | tee $(LOGS)/check_clock_tree.log
@@ -196,3 +196,11 @@ check:
 
 power_sources: $(BUILD)/3_pdn.odb
 	python3 scripts/power_sources.py $(BUILD)/power_sources.txt signoff/fbe_power.toml
+
+# LAYOUT PICTURE
+# doc/layout.png is generated here from the routed DEF.
+.PHONY: picture
+
+picture: $(BUILD)/final.def
+	FLOW_BUILD=$(BUILD) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl
+	convert $(BUILD)/layout.png -resize 800x doc/layout.png

@@ -12,7 +12,8 @@ Views
 
 The hand-off holds the GDS, the LEF abstract, the routed netlist, the SPEF and
 the Liberty timing models at the derated corners, with the SDC of each mode.
-``make handoff`` builds them from a clean checkout.
+``make route gds`` builds the GDS, the routed DEF and the netlist. The LEF
+abstract, the SPEF and the timing models have no make target yet.
 
 Clocks
 ------

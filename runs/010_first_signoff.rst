@@ -1,10 +1,11 @@
 010: first whole sign-off
 =========================
 
-The whole sign-off ran on route attempt 7 (``runs/008_tap_pads.rst``), with its
-15 SRAM clock tap nets renamed so that the netlist reader could take them, and
-on its GDS. It took 32 minutes. 23 checks passed, among them drc, lvs,
-routing, antenna, grid, ir, power, equiv, bench, coverage and mutants.
+The whole sign-off ran on the routed database of run 006
+(``runs/006_trunks_first.rst``), with its 15 SRAM clock tap nets renamed so
+that the netlist reader could take them, and on its GDS. It took 32 minutes.
+23 checks passed, among them drc, lvs, routing, antenna, grid, ir, power,
+equiv, bench, coverage and mutants.
 
 ::
 

@@ -22,5 +22,7 @@ Run   Netlist                     Stage      WNS (ns)  TNS (ns)   Hold      Over
 008   run 002, tap pads           route      -0.014    -0.088     +0.113    8,135     0    2.332       ``008_tap_pads.rst``
 009a  run 002, make               route      +0.051    0.000      +0.113    14,610    0    n/a         ``009_make_run.rst``
 009b  run 009a, pads tried        route      +0.051    0.000      +0.113    14,610    0    2.357       ``009_make_run.rst``
+010   run 006, whole sign-off     sign-off   -0.055    n/a        +0.074    n/a       0    2.354       ``010_first_signoff.rst``
+011   rebuilt from current RTL    sign-off   +0.079    0.000      +0.088    n/a       0    2.356       ``011_second_signoff.rst``
 ====  ==========================  =========  ========  =========  ========  ========  ===  ==========  ===================================
 
