@@ -73,7 +73,7 @@ gate_case() {
 }
 
 # FUNCTION
-step function signoff run signoff/fbe.toml --only lock,design,bench,mutants --out build/signoff/ci_function
+step function signoff run signoff/fbe.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
 
 # FLOW AT FULL SIZE
 step flow make route LAYOUT_THREADS="$threads" SYNTH_THREADS=4

@@ -77,12 +77,12 @@ on the layout rebuilt from commit 92dc5ec; flow figures name their run.
     signoff run signoff/fbe.toml --out build/signoff/fbe   # the whole sign-off
     make check                # the CI test command
 
-`make check` runs the sign-off command's function checks with mutants, the
-flow at full size through detailed routing with its slack and router gate, the
-floorplan check and its bad cases, the equivalence check of the routed
-netlist, and the early sign-off on the placed database. It closes with a line
-`ci: N passed, N failed`. `make model` runs the Murphi protocol models outside
-CI.
+`make check` runs the sign-off command's function checks with mutants and
+coverage, the flow at full size through detailed routing with its slack and
+router gate, the floorplan check and its bad cases, the equivalence check of
+the routed netlist, and the early sign-off on the placed database. It closes
+with a line `ci: N passed, N failed`. `make model` runs the Murphi protocol
+models outside CI.
 
 Tools needed: the `signoff` command, which is the project's sign-off, and the
 synthesis, place-and-route, simulation and equivalence tools named in
