@@ -36,7 +36,9 @@ Slew pins over limit   267            259
 The ir error came from the feed points: the rebuilt core is a little
 narrower, so the easternmost VDD stripe moved and six feed points fell off
 it. ``make power_sources`` regenerated them from the new grid, and
-``--only power,ir`` ran again (recorded in the README). The tie-net slews stay
+``--only power,ir`` ran again and passed: 0.078% static drop (0.94 mV) with
+948 VDD and 954 VSS feed points. ``make current_check`` on its currents held
+all 1,611,212 segments and vias within half the technology LEF's DC limit. The tie-net slews stay
 open. The clock tree check passed (skew 0.553 ns at slow, insertion delay
 2.13 ns); the trunk check still finds 72 short dips off Metal4 and Metal5 and
 5 single-width pieces.

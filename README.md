@@ -21,7 +21,8 @@ records are in [runs/](runs/index.rst).
 
 **Status: not signed off.** The whole sign-off (run 011, commit below) passes
 27 checks, among them slack, clocks, rtl, equiv, gatesim, routing, drc and lvs,
-and fails electrical on 259 constant reset pins. The open items stand in
+and fails electrical on 259 constant reset pins. Its ir check, which first
+failed on stale feed points, passed on the regenerated ones. The open items stand in
 `signoff/pending`. The RTL is frozen as of this landing: later RTL changes need
 a reason from a report, a review or a failing test.
 
@@ -44,8 +45,8 @@ on the layout rebuilt from commit 92dc5ec; flow figures name their run.
 | Maximum transition | 1.0 ns data, 0.5 ns clock | 259 constant reset pins up to 1.563 ns | 011, sign-off electrical (pending) |
 | Outline aspect | 4:1 | 4.03 | 011 |
 | Utilization | 63% | 64.9% | 011, sign-off placement |
-| Static IR drop | at most 3% per rail | see the IR row below | 011 |
-| Current density | half the technology LEF's DC limit | not yet run on sign-off's currents | open |
+| Static IR drop | at most 3% per rail | 0.078% (0.94 mV), fed at the 200 um strap crossings | 011, `--only power,ir` after the feed points were regenerated |
+| Current density | half the technology LEF's DC limit | every one of 1,611,212 segments and vias within it | 011, `make current_check` on sign-off's currents |
 | Scan | full scan, at most 700 flops a chain | 30 + 1 chains, longest 635, flush passes | 002 |
 | DRC and LVS | clean | clean (macros as black boxes) | 011 |
 | Power | | 60.1 mW on the workload | 011 |
@@ -64,8 +65,6 @@ on the layout rebuilt from commit 92dc5ec; flow figures name their run.
   (6 cycles) for an empty or loaded list. For a stored list the beat waits for
   the load, 2N + 1 cycles for N nodes. This reading of the requirement is open
   until the block's owner confirms it (DR-11).
-- The current-density check (`make current_check`) has run only on its own
-  test cases, not yet on sign-off's currents.
 - Flat timing across a hierarchy does not apply: the block is one flat level.
 - The hand-off views (LEF abstract, Liberty at the derated corners, SPEF) have
   no make target yet.
