@@ -81,3 +81,10 @@ max = 6
 figure = "short_burst_rate_per_lane"
 value = "bench_short_burst_rate / bench_lanes"  # four-beat bursts over eight-node rows
 min = 142
+
+# OUTLINE
+# Cells of 2.356 mm2 and SRAMs of 1.287 mm2 at 63% utilization: core 5.78 mm2, die about 5.88 mm2 at 4:1.
+[[goal]]
+figure = "die_area_um2"
+min = 5.80e6
+max = 5.96e6
