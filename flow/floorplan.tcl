@@ -16,18 +16,13 @@ foreach inst [[block] getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_target [expr {($cell_area * $area_growth + $macro_area) / $utilization}]
 
 # OUTLINE
-# The die is aspect times as wide as it is high, and the core is the die less its margins:
-# (aspect * H - 2 mx) (H - 2 my) = core area, solved for the die height H.
-set linear [expr {2.0 * $aspect * $die_margin_y + 2.0 * $die_margin_x}]
-set constant [expr {4.0 * $die_margin_x * $die_margin_y - $core_target}]
-set die_height [expr {($linear + sqrt($linear * $linear - 4.0 * $aspect * $constant)) / (2.0 * $aspect)}]
-set core_height [expr {round(($die_height - 2.0 * $die_margin_y) / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2.0 * $die_margin_y}]
-set core_width [expr {round(($aspect * $die_height - 2.0 * $die_margin_x) / $site_width) * $site_width}]
+# Fixed in the settings, in rows and sites, with the margins around it.
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
 set die_width [expr {$core_width + 2.0 * $die_margin_x}]
+set die_height [expr {$core_height + 2.0 * $die_margin_y}]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -259,8 +254,8 @@ report_line $report "netlist cell area [format %.0f $cell_area] um2, macro area 
 report_line $report [format "core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
 report_line $report [format "die aspect %.4f, core aspect %.4f" [expr {$die_width / $die_height}] [expr {$core_width / $core_height}]]
 set netlist_use [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-set planned_use [expr {100.0 * ($cell_area * $area_growth + $macro_area) / $core_area}]
-report_line $report "utilization of the netlist [format %.1f $netlist_use]%, planned after placement [format %.1f $planned_use]%"
+report_line $report [format "die area %.4e um2, core area %.4e um2" [expr {$die_width * $die_height}] $core_area]
+report_line $report "utilization of the netlist [format %.1f $netlist_use]%, target after placement and tree [format %.0f [expr {100.0 * $utilization}]]%"
 report_line $report "soft blockages over slivers: $slivers"
 foreach inst [concat $directories $banks $buffers] {
   set box [$inst getBBox]

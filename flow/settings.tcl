@@ -50,15 +50,18 @@ set rc_script [setting_from_env FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2/s
 set dont_use_cells {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1}
 
 # FLOORPLAN
-# Cells and macros over the core, and the outline as width over height.
+# Cells and macros over the core, and the outline as width over height: the specification's targets, which the
+# floorplan check holds.
 set utilization 0.63
 set aspect 4.0
 
-# Scan flops, spare cells, the scan_en tree and the repair buffers all come after the core is sized, and the clock
-# tree after the placement. Placement took the cell area of the full netlist from 2.175 to 2.755 mm2 (1.267), and
-# the tree adds about 3,000 leaf buffers of 12 um2 for 24,000 registers at eight a leaf, 1.6% more, so the placed
-# design stands about a point under the target.
-set area_growth 1.30
+# The outline is fixed here, not derived from each netlist. The placed design of run 011 held 2.356 mm2 of cells
+# (synthesis, scan, spares, repair, tree and hold buffers) and 1.287 mm2 of SRAMs, 3.643 mm2, which at 63% takes a
+# core of 5.783 mm2. At 4:1 with the margins below that is 317 rows of 3.78 um (1198.26 um) by 10,072 sites of
+# 0.48 um (4834.56 um): a core of 5.793 mm2 (62.9% for the run-011 area) in a die of 4853.76 x 1213.38 um
+# (5.890 mm2, aspect 4.0002), inside the specification's die-area goal of 5.80 to 5.96 mm2.
+set core_sites 10072
+set core_rows 317
 
 # Core to die on every side: twenty sites and two rows, so that tracks and rows keep their step.
 set die_margin_x 9.6

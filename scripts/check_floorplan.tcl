@@ -50,21 +50,23 @@ foreach inst [[block] getInsts] {
 }
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set used [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-puts [format "utilization %.2f%% (target %.0f%% +-2)" $used [expr {100.0 * $utilization}]]
-if {abs($used - 100.0 * $utilization) > 2.0} {
-  miss [format "utilization %.2f%% is not within 2 points of %.0f%%" $used [expr {100.0 * $utilization}]]
+puts [format "utilization %.2f%% (target %.0f%% +-1)" $used [expr {100.0 * $utilization}]]
+if {abs($used - 100.0 * $utilization) > 1.0} {
+  miss [format "utilization %.2f%% is not within 1 point of %.0f%%" $used [expr {100.0 * $utilization}]]
 }
 if {$unplaced} {
   miss "$unplaced instances are not placed"
 }
 
 # ASPECT
-foreach {name box} [list die [list $die_x0 $die_y0 $die_x1 $die_y1] core [list $core_x0 $core_y0 $core_x1 $core_y1]] {
+# The die holds 4:1 to half a percent. The core, whose margins are the same on every side, comes within one percent.
+foreach {name box allowed} [list die [list $die_x0 $die_y0 $die_x1 $die_y1] 0.005 \
+  core [list $core_x0 $core_y0 $core_x1 $core_y1] 0.01] {
   lassign $box x0 y0 x1 y1
   set ratio [expr {($x1 - $x0) / ($y1 - $y0)}]
-  puts [format "%s aspect %.4f (target %.1f +-2%%)" $name $ratio $aspect]
-  if {abs($ratio / $aspect - 1.0) > 0.02} {
-    miss [format "%s aspect %.4f is not within 2%% of %.1f" $name $ratio $aspect]
+  puts [format "%s aspect %.4f (target %.1f +-%.1f%%)" $name $ratio $aspect [expr {100.0 * $allowed}]]
+  if {abs($ratio / $aspect - 1.0) > $allowed} {
+    miss [format "%s aspect %.4f is not within %.1f%% of %.1f" $name $ratio [expr {100.0 * $allowed}] $aspect]
   }
 }
 
