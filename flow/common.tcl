@@ -190,3 +190,91 @@ proc report_line {file text} {
   puts $channel $text
   close $channel
 }
+
+# TIE NETS
+# Tie cells of the netlist and their nets, spares' ties left out
+proc tie_cells {} {
+  set ties {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] in [list $::tie_low $::tie_high]} {
+      lappend ties $inst
+    }
+  }
+  return $ties
+}
+
+proc tie_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The output pin of a tie cell, by the settings' pin names
+proc tie_output_pin {inst} {
+  set name [expr {[[$inst getMaster] getName] eq $::tie_high ? $::tie_high_pin : $::tie_low_pin}]
+  return [$inst findITerm $name]
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Tie cells, the buffers and inverters behind them, and the largest fanout and span (half perimeter, um) of a net
+# that a tie cell or such a buffer drives
+proc tie_figures {} {
+  set ties 0
+  set buffers 0
+  set fanout 0
+  set span 0.0
+  foreach tie [tie_cells] {
+    incr ties
+    set output [tie_output $tie]
+    if {$output eq ""} {
+      continue
+    }
+    set queue [list [$output getNet]]
+    while {[llength $queue]} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      set xs {}
+      set ys {}
+      set loads 0
+      foreach iterm [$net getITerms] {
+        lassign [pin_centre $iterm] x y
+        lappend xs $x
+        lappend ys $y
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        incr loads
+        set inst [$iterm getInst]
+        if {[string match {sg13g2_buf_*} [[$inst getMaster] getName]] || \
+            [string match {sg13g2_inv_*} [[$inst getMaster] getName]] || \
+            [string match {sg13g2_dlygate*} [[$inst getMaster] getName]]} {
+          incr buffers
+          set next [tie_output $inst]
+          if {$next ne ""} {
+            lappend queue [$next getNet]
+          }
+        }
+      }
+      set fanout [expr {max($fanout, $loads + [llength [$net getBTerms]])}]
+      if {[llength $xs]} {
+        set xs [lsort -integer $xs]
+        set ys [lsort -integer $ys]
+        set span [expr {max($span, [microns [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]])}]
+      }
+    }
+  }
+  return [list $ties $buffers $fanout $span]
+}
+
+proc report_ties {report label} {
+  lassign [tie_figures] ties buffers fanout span
+  report_line $report [format "%s: %d tie cells, %d buffers and inverters on tie nets, largest tie fanout %d, largest span %.1f um" \
+    $label $ties $buffers $fanout $span]
+}

@@ -9,6 +9,63 @@ file delete $report
 # case analysis in each mode.
 unset_case_analysis [get_ports $scan_enable_port]
 
+# TIE NETS
+# Synthesis drives some constant inputs from a tie cell through a buffer (469 in run 012's netlist). Their loads
+# move onto the tie net and the buffers go, except where a buffer drives a port. Tie nets and tie cells are then
+# kept from repair, so that no buffer goes on a constant net. Timing-driven global placement keeps the buffers of
+# its repair, and strung about 4,000 on the tie nets before this.
+set removed_buffers 0
+set buffer_masters [dict create]
+foreach tie [tie_cells] {
+  set output [tie_output $tie]
+  if {$output eq ""} {
+    continue
+  }
+  set net [$output getNet]
+  set found 1
+  while {$found} {
+    set buffers {}
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![dict exists $buffer_masters [$master getName]]} {
+        dict set buffer_masters [$master getName] [get_property [get_lib_cells */[$master getName]] is_buffer]
+      }
+      if {[$iterm isInputSignal] && [dict get $buffer_masters [$master getName]]} {
+        lappend buffers [$iterm getInst]
+      }
+    }
+    set found 0
+    foreach inst $buffers {
+      set buffered [[tie_output $inst] getNet]
+      if {[llength [$buffered getBTerms]]} {
+        continue
+      }
+      foreach load [$buffered getITerms] {
+        if {[$load getInst] ne $inst} {
+          $load disconnect
+          $load connect $net
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $buffered
+      incr removed_buffers
+      set found 1
+    }
+  }
+}
+report_line $report "buffers between tie cells and their loads removed: $removed_buffers"
+
+set tie_nets {}
+foreach tie [tie_cells] {
+  $tie setDoNotTouch 1
+  set output [tie_output $tie]
+  if {$output ne ""} {
+    [$output getNet] setDoNotTouch 1
+    lappend tie_nets [$output getNet]
+  }
+}
+report_ties $report "netlist"
+
 set_routing_layers -signal $signal_layers -clock $signal_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -17,6 +74,72 @@ foreach {layer adjustment} $layer_adjustments {
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
 write_stage 4_1_global
+
+# SRAM READ REGISTERS
+# A register that an SRAM data output drives alone goes in front of that pin, just outside the pin-edge keep-out,
+# and detailed placement later finds it a legal site. Global placement drew these registers towards their loads, up
+# to 1,700 um from their banks near the clock root, where the SRAM read took the whole cycle and the register's
+# early clock took the tree's SRAM lead away (run 012). The long wire now follows the register, with a full cycle.
+# Buffers and inverter pairs that global placement's repair put between pin and register go.
+proc single_load {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || [llength [$net getBTerms]]} {
+    return ""
+  }
+  return [lindex $loads 0]
+}
+
+set moved_registers 0
+set removed_repeaters 0
+foreach inst [macros_of *] {
+  set side [pin_side $inst]
+  set offset [dbu [expr {$pin_edge_halo + 2 * $row_height}]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set chain {}
+    set inverters 0
+    set load [single_load $net]
+    while {$load ne ""} {
+      set cell [get_lib_cells */[[[$load getInst] getMaster] getName]]
+      if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+        lappend chain [$load getInst]
+        incr inverters [get_property $cell is_inverter]
+        set load [single_load [[tie_output [$load getInst]] getNet]]
+      } else {
+        break
+      }
+    }
+    if {$load eq "" || [[$load getMTerm] getName] ne "D" || $inverters % 2} {
+      continue
+    }
+    foreach repeater $chain {
+      set output [[tie_output $repeater] getNet]
+      odb::dbInst_destroy $repeater
+      odb::dbNet_destroy $output
+      incr removed_repeaters
+    }
+    $load connect $net
+    set register [$load getInst]
+    lassign [pin_centre $iterm] x y
+    switch $side {
+      N {set y [expr {$y + $offset}]}
+      S {set y [expr {$y - $offset}]}
+      E {set x [expr {$x + $offset}]}
+      W {set x [expr {$x - $offset}]}
+    }
+    $register setLocation $x $y
+    incr moved_registers
+  }
+}
+report_line $report "SRAM read registers moved to their pins: $moved_registers, buffers and inverters between them removed: $removed_repeaters"
 
 # SCAN DOMAINS
 set scan_masters [dict values $scan_twins]
@@ -139,6 +262,9 @@ proc remove_dangling {net} {
   }
 }
 
+foreach net $tie_nets {
+  $net setDoNotTouch 0
+}
 foreach chain $chains {
   lassign $chain index domain flops
   set net [[[block] findBTerm "$scan_in_port\[$index\]"] getNet]
@@ -182,12 +308,77 @@ foreach chain $chains {
 close $channel
 report_line $report "longest chain in [lindex $scan_domains 0]: $longest flops, target at most $scan_chain_limit"
 
+# TIE CLUSTERS
+# The loads of each tie net are split by place: squares of the cluster grid, cut into runs of at most the cluster
+# size from west to east, each with a tie cell of its own at its centre, which detailed placement legalizes. The
+# first cluster stays on the original net and cell, with any port of the net. Tie nets and cells are then kept
+# from repair, so that no buffer goes on a constant net.
+set db [ord::get_db]
+set split_ties 0
+foreach tie [tie_cells] {
+  set output [tie_output $tie]
+  if {$output eq ""} {
+    continue
+  }
+  set net [$output getNet]
+  set grid [dbu $tie_cluster_grid]
+  set squares [dict create]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $tie} {
+      continue
+    }
+    lassign [pin_centre $iterm] x y
+    dict lappend squares [list [expr {$y / $grid}] [expr {$x / $grid}]] [list $iterm $x $y]
+  }
+  set clusters {}
+  foreach key [lsort -index 0 -integer [lsort -index 1 -integer [dict keys $squares]]] {
+    set loads [lsort -integer -index 1 [dict get $squares $key]]
+    for {set i 0} {$i < [llength $loads]} {incr i $tie_cluster_size} {
+      lappend clusters [lrange $loads $i [expr {$i + $tie_cluster_size - 1}]]
+    }
+  }
+  set index 0
+  foreach cluster $clusters {
+    set sx 0
+    set sy 0
+    foreach load $cluster {
+      lassign $load iterm x y
+      incr sx $x
+      incr sy $y
+    }
+    set cx [expr {$sx / [llength $cluster]}]
+    set cy [expr {$sy / [llength $cluster]}]
+    if {$index == 0} {
+      set cell $tie
+    } else {
+      set name [$tie getName]_c$index
+      set cell [odb::dbInst_create [block] [$tie getMaster] $name]
+      set cluster_net [odb::dbNet_create [block] [$net getName]_c$index]
+      [tie_output_pin $cell] connect $cluster_net
+      foreach load $cluster {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $cluster_net
+      }
+      $cell setDoNotTouch 1
+      $cluster_net setDoNotTouch 1
+      incr split_ties
+    }
+    $cell setLocation [expr {$cx - [[$cell getMaster] getWidth] / 2}] [expr {$cy + [dbu $row_height] / 2}]
+    $cell setPlacementStatus PLACED
+    incr index
+  }
+  $tie setDoNotTouch 1
+  $net setDoNotTouch 1
+}
+report_line $report "tie cells added by the clusters: $split_ties"
+report_ties $report "tie clusters"
+
 # SPARE CELLS
 # A cluster stands at every point of a grid over the core that no keep-out covers. Each spare's inputs take a tie
 # cell of their own, but a spare flop's clock pin joins clk, since sign-off takes a register without a clock for a
 # fault. Gates and their ties are kept from repair, the flops are not, because the clock tree builder stops on a
 # flop that may not be touched.
-set db [ord::get_db]
 set spare_clock [[[block] findBTerm [lindex $scan_domains 0]] getNet]
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
 set keepouts {}
@@ -243,6 +434,26 @@ report_line $report "spare clusters: $clusters of [llength $spare_cells] cells"
 global_connect
 write_stage 4_2_scan
 
+# SRAM CLOCK ADVANCE
+# The tree will clock each SRAM ahead of the registers by the tap target, which the SRAM reads need. Repair here
+# times on ideal clocks, so the SRAM clock pins get that advance as their latency. Global placement ran without it:
+# with it, the read paths looked easy and it drew the read registers away from their banks towards their loads,
+# which left 0.34 ns to find after the tree (run 012). The constraint lives only in this stage, since the tree
+# stage reads the constraints anew and times the built tree.
+set advanced 0
+foreach inst [[block] getInsts] {
+  if {![is_macro $inst]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
+      set_clock_latency [expr {-$sram_clock_lead}] [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      incr advanced
+    }
+  }
+}
+report_line $report [format "SRAM clock pins advanced by %.2f ns on ideal clocks: %d" $sram_clock_lead $advanced]
+
 # REPAIR
 # Every switching port gets a buffer of its own next to its pin, as sign-off asks.
 buffer_ports
@@ -259,6 +470,7 @@ write_stage 4_place
 write_def $build_dir/4_place.def
 
 # FIGURES
+report_ties $report "placed"
 check_power_grid -net VDD
 check_power_grid -net VSS
 estimate_parasitics -placement

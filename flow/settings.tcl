@@ -169,6 +169,15 @@ set spare_cells {
 }
 set tie_low sg13g2_tielo
 set tie_low_pin L_LO
+set tie_high sg13g2_tiehi
+set tie_high_pin L_HI
+
+# Tie nets: synthesis ties every register without a reset high at its RESET_B through one cell, 17,546 pins in
+# run 011, and timing repair strung buffers on that net until its far pins saw 1.56 ns. After global placement the
+# loads of each tie net are split by place into clusters of at most the library's default fanout of eight within
+# squares of this side, each with a tie cell of its own, and tie nets and cells are kept from repair.
+set tie_cluster_size 8
+set tie_cluster_grid 40.0
 
 # WIRE ESTIMATES
 # The open flow's fit gives Metal5 0.086 fF/um and Metal4 and Metal5 0.63 to 0.68 ohm/um. The long wires on these
