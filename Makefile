@@ -13,7 +13,8 @@ export PDK_ROOT
 SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan scan pdn place cts grt route gds clock_checks clock_cases long_life_lef model bench early clean FORCE
+.PHONY: clock_tree_check trunk_check
+.PHONY: synth floorplan scan pdn place cts grt route eco gds clock_checks clock_cases long_life_lef model bench early clean FORCE
 
 include tools/flow.mk
 include tests/verify.mk
@@ -126,9 +127,20 @@ $(BUILD)/5_1_grt.odb: $(STAMPS)/5_1_grt.md5
 $(STAMPS)/6_route.md5: $(BUILD)/5_1_grt.odb FORCE
 	$(call content_stamp,$(BUILD)/5_1_grt.odb flow/route.tcl $(ROUTE_INPUTS),$(LAYOUT_VERSION))
 
-$(BUILD)/6_route.odb $(BUILD)/final.def $(BUILD)/final.v &: $(STAMPS)/6_route.md5
+$(BUILD)/6_route.odb: $(STAMPS)/6_route.md5
 	$(call layout_run,flow/route.tcl,6_route)
-	test -s $(BUILD)/6_route.odb
+	test -s $@
+
+# ECO
+# Last repair on the extracted routes, fill, and the database, DEF and netlist that sign-off reads
+eco: $(BUILD)/6_1_eco.odb
+
+$(STAMPS)/6_1_eco.md5: $(BUILD)/6_route.odb FORCE
+	$(call content_stamp,$(BUILD)/6_route.odb flow/eco.tcl $(ECO_HOOK) $(ROUTE_INPUTS),$(LAYOUT_VERSION))
+
+$(BUILD)/6_1_eco.odb $(BUILD)/final.def $(BUILD)/final.v &: $(STAMPS)/6_1_eco.md5
+	$(call eco_run,flow/eco.tcl,6_1_eco)
+	test -s $(BUILD)/6_1_eco.odb
 	test -s $(BUILD)/final.def
 	test -s $(BUILD)/final.v
 
@@ -156,11 +168,15 @@ $(BUILD)/final.gds: $(STAMPS)/gds.md5
 # shows both checks failing on edited databases.
 LAYOUT_SCRIPT = $(layout_script)
 
-clock_checks: $(BUILD)/6_route.odb
-	CHECK_DB=$(BUILD)/6_route.odb $(LAYOUT_SCRIPT) scripts/check_clock_tree.tcl 2>&1 | tee $(LOGS)/check_clock_tree.log
-	CHECK_DB=$(BUILD)/6_route.odb $(LAYOUT_SCRIPT) scripts/check_trunks.tcl 2>&1 | tee $(LOGS)/check_trunks.log
+clock_checks: clock_tree_check trunk_check
 
-clock_cases: $(BUILD)/5_cts.odb $(BUILD)/6_route.odb
+clock_tree_check: $(BUILD)/6_1_eco.odb
+	CHECK_DB=$(BUILD)/6_1_eco.odb $(LAYOUT_SCRIPT) scripts/check_clock_tree.tcl 2>&1 | tee $(LOGS)/check_clock_tree.log
+
+trunk_check: $(BUILD)/6_1_eco.odb
+	CHECK_DB=$(BUILD)/6_1_eco.odb $(LAYOUT_SCRIPT) scripts/check_trunks.tcl 2>&1 | tee $(LOGS)/check_trunks.log
+
+clock_cases: $(BUILD)/5_cts.odb $(BUILD)/6_1_eco.odb
 	LAYOUT="$(LAYOUT_SCRIPT)" sh tests/cases/clock_checks_miss.sh
 
 # MODEL AND SIGN-OFF
@@ -191,6 +207,13 @@ floorplan_check_cases: $(BUILD)/4_place.odb
 check:
 	scripts/ci.sh
 
+# SIGN-OFF
+# Every stage to GDS, the sign-off command and the project's own checks, with one line a step
+.PHONY: signoff
+
+signoff:
+	SIGNOFF_ARGS="$(SIGNOFF_ARGS)" SIGNOFF_THREADS=$(LAYOUT_THREADS) scripts/signoff.sh
+
 # SIGN-OFF FEED POINTS
 .PHONY: power_sources
 
@@ -204,3 +227,27 @@ power_sources: $(BUILD)/3_pdn.odb
 picture: $(BUILD)/final.def
 	FLOW_BUILD=$(BUILD) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl
 	convert $(BUILD)/layout.png -resize 800x doc/layout.png
+
+# UNIT PICTURE
+# doc/place_units.png shows the placed cells coloured by top-level unit, at half the width of the build's copy.
+.PHONY: unit_picture unit_picture_cases
+
+unit_picture: $(BUILD)/4_place.def
+	python3 scripts/unit_picture.py $< --out $(BUILD)/place_units.png \
+	  --lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(foreach lef,$(SRAM_LEFS),--lef $(lef))
+	convert $(BUILD)/place_units.png -resize 800x doc/place_units.png
+
+# A small DEF that the script must draw, and two that it must refuse
+unit_picture_cases:
+	@mkdir -p $(BUILD)/unit_picture_cases
+	python3 scripts/unit_picture.py tests/cases/unit_picture_small.def --lef tests/cases/unit_picture_small.lef \
+	  --out $(BUILD)/unit_picture_cases/small.png > $(BUILD)/unit_picture_cases/small.log
+	$(call expect_lines,$(BUILD)/unit_picture_cases/small.log,tests/cases/unit_picture_small.expect)
+	for name in empty unplaced; do \
+	  if python3 scripts/unit_picture.py tests/cases/unit_picture_$$name.def \
+	    --out $(BUILD)/unit_picture_cases/$$name.png > $(BUILD)/unit_picture_cases/$$name.log 2>&1; then \
+	    echo "unit_picture_$$name: a picture was written"; exit 1; fi; \
+	  grep -F -q -f tests/cases/unit_picture_$$name.expect $(BUILD)/unit_picture_cases/$$name.log \
+	    || { echo "unit_picture_$$name: no '$$(cat tests/cases/unit_picture_$$name.expect)'"; exit 1; }; \
+	  echo "unit_picture_$$name: refused as expected"; \
+	done

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 source [file join [file dirname [info script]] .. flow corners.tcl]
 source [file join [file dirname [info script]] .. constraints long_life_layout.tcl]
 
-set database [setting_from_env CHECK_DB $build_dir/6_route.odb]
+set database [setting_from_env CHECK_DB $build_dir/6_1_eco.odb]
 
 set misses {}
 proc miss {text} {

@@ -6,24 +6,7 @@ cd "$(dirname "$0")/.."
 threads=${CI_THREADS:-8}
 logs=build/ci
 mkdir -p "$logs"
-passed=0
-failed=0
-failures=()
-
-step() {
-  local name=$1
-  shift
-  local start=$SECONDS
-  if "$@" > "$logs/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS  $name ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL  $name ($((SECONDS - start)) s), see $logs/$name.log"
-    tail -n 15 "$logs/$name.log" | sed 's/^/      /'
-  fi
-}
+source scripts/steps.sh
 
 # A miss of the flow's own gates is allowed only while signoff/pending lists it under the key given.
 pending_lists() {
@@ -32,7 +15,7 @@ pending_lists() {
 
 flow_gate() {
   local placed=${GATE_PLACED:-build/fbe/reports/place_timing.txt}
-  local routed=${GATE_ROUTED:-build/fbe/reports/route.txt}
+  local routed=${GATE_ROUTED:-build/fbe/reports/eco.txt}
   local slack
   slack=$(awk '/^worst slack max/ {print $4}' "$placed")
   if [ -z "$slack" ]; then
@@ -76,7 +59,7 @@ gate_case() {
 step function signoff run signoff/fbe.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
 
 # FLOW AT FULL SIZE
-step flow make route LAYOUT_THREADS="$threads" SYNTH_THREADS=4
+step flow make eco LAYOUT_THREADS="$threads" SYNTH_THREADS=4
 step flow_gate flow_gate
 step flow_gate_case gate_case
 step floorplan_check make floorplan_check

@@ -38,7 +38,7 @@ check() {
 }
 
 check clock_tree_edit check_clock_tree.tcl "$build/5_cts.odb"
-check trunks_edit check_trunks.tcl "$build/6_route.odb"
+check trunks_edit check_trunks.tcl "$build/6_1_eco.odb"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

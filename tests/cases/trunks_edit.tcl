@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] .. .. flow common.tcl]
 
-set source_db [setting_from_env EDIT_FROM $build_dir/6_route.odb]
+set source_db [setting_from_env EDIT_FROM $build_dir/6_1_eco.odb]
 set target_def [setting_from_env EDIT_TO $build_dir/cases/trunks_edited.def]
 file mkdir [file dirname $target_def]
 read_db $source_db
