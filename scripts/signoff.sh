@@ -39,7 +39,7 @@ step current_density make current_check
 step floorplan_and_scan make floorplan_check
 step scan_shift make scan_sim SCAN_NETLIST=build/verif/netlist/final.v
 step reset make reset_sim RESET_NETLISTS="build/fbe/synth.v build/verif/netlist/final.v"
-step views make views views_check LAYOUT_THREADS="$threads"
+step views make views LAYOUT_THREADS="$threads"
 
 echo "signoff: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

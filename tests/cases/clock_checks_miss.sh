@@ -14,12 +14,12 @@ check() {
   name=$1
   script=$2
   database=$3
-  if ! EDIT_FROM="$database" EDIT_TO="$out/$name.def" $LAYOUT "$cases/$name.tcl" > "$out/${name}_edit.log" 2>&1; then
+  if ! EDIT_FROM="$database" EDIT_TO="$out/$name.def" env $LAYOUT "$cases/$name.tcl" > "$out/${name}_edit.log" 2>&1; then
     echo "$name: the edit did not run, see $out/${name}_edit.log"
     failed=$((failed + 1))
     return
   fi
-  CHECK_DB="$out/$name.def" $LAYOUT "$root/scripts/$script" > "$out/$name.log" 2>&1
+  CHECK_DB="$out/$name.def" env $LAYOUT "$root/scripts/$script" > "$out/$name.log" 2>&1
   status=$?
   if [ $status -ne 1 ] || ! grep -q 'check: [0-9]* misses' "$out/$name.log"; then
     echo "$name: the check did not report misses (exit $status), see $out/$name.log"
