@@ -12,11 +12,6 @@ LAYOUT_VERSION := $(shell $(LAYOUT_TOOL) --version 2>/dev/null)
 layout_run = FLOW_BUILD=$(BUILD) FLOW_THREADS=$(LAYOUT_THREADS) FBE_CORNER=slow \
   $(LAYOUT_TOOL) -no_init -no_splash -exit -threads $(LAYOUT_THREADS) -log $(LOGS)/$(2).log $(1)
 
-# $(call repair_run,SCRIPT,LOG) runs a stage with the hook that sets laypnr's own repair options (repair on global
-# routes and the ECO).
-REPAIR_HOOK := tools/repair_hook.tcl
-repair_run = FLOW_REPAIR_HOOK=$(REPAIR_HOOK) $(call layout_run,$(1),$(2))
-
 # SIMULATION
 # $(call sim_run,FILE_LIST,TOP,SEED) compiles and runs a testbench in four states.
 SIM_TOOL ?= poppy
