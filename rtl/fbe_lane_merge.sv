@@ -59,9 +59,15 @@ module fbe_lane_merge
   end
 
   // HOLD STAGE
-  // A step waits here until the list load has passed its highest column.
+  // A step waits here until the list load has passed its highest column. The set select of the list entries
+  // fans out to every entry bit, so it is held in copies that each select a share of the entries: a single
+  // register put the touch stage 0.11 ns over the period at sign-off.
+  localparam int SET_COPIES = 4;
+  localparam int COPY_ENTRIES = LIST_RUNS / SET_COPIES;
+
   logic                               h_valid;
   logic                               h_set;
+  logic [SET_COPIES-1:0]              h_entry_set;    // copies of h_set, one for each share of the list entries
   logic                               h_last;
   logic [2:0]                         h_count;
   logic [STEP_RUNS-1:0][COL_BITS-1:0] h_start;
@@ -104,6 +110,7 @@ module fbe_lane_merge
 
   always_ff @(posedge hold_clk) begin
     h_set <= step_set;
+    h_entry_set <= {SET_COPIES{step_set}};
     h_last <= step_last;
     h_count <= step_count;
     h_top <= in_top;
@@ -134,9 +141,9 @@ module fbe_lane_merge
 
   always_comb begin
     for (int i = 0; i < LIST_RUNS; i++) begin
-      old_start[i] = old_runs[h_set][i*RUN_BITS+COL_BITS +: COL_BITS];
-      old_end[i] = old_runs[h_set][i*RUN_BITS +: COL_BITS];
-      entry_valid[i] = old_valid[h_set][i];
+      old_start[i] = old_runs[h_entry_set[i / COPY_ENTRIES]][i*RUN_BITS+COL_BITS +: COL_BITS];
+      old_end[i] = old_runs[h_entry_set[i / COPY_ENTRIES]][i*RUN_BITS +: COL_BITS];
+      entry_valid[i] = old_valid[h_entry_set[i / COPY_ENTRIES]][i];
     end
     for (int j = 0; j < STEP_RUNS; j++) begin
       run_valid[j] = (3'(j) < h_count);
