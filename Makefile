@@ -118,10 +118,10 @@ $(BUILD)/5_cts.odb: $(STAMPS)/5_cts.md5
 	test -s $@
 
 $(STAMPS)/5_1_grt.md5: $(BUILD)/5_cts.odb FORCE
-	$(call content_stamp,$(BUILD)/5_cts.odb flow/grt.tcl $(REPAIR_HOOK) $(ROUTE_INPUTS),$(LAYOUT_VERSION))
+	$(call content_stamp,$(BUILD)/5_cts.odb flow/grt.tcl $(ROUTE_INPUTS),$(LAYOUT_VERSION))
 
 $(BUILD)/5_1_grt.odb: $(STAMPS)/5_1_grt.md5
-	$(call repair_run,flow/grt.tcl,5_1_grt)
+	$(call layout_run,flow/grt.tcl,5_1_grt)
 	test -s $@
 
 $(STAMPS)/6_route.md5: $(BUILD)/5_1_grt.odb FORCE
@@ -136,10 +136,10 @@ $(BUILD)/6_route.odb: $(STAMPS)/6_route.md5
 eco: $(BUILD)/6_1_eco.odb
 
 $(STAMPS)/6_1_eco.md5: $(BUILD)/6_route.odb FORCE
-	$(call content_stamp,$(BUILD)/6_route.odb flow/eco.tcl $(REPAIR_HOOK) $(ROUTE_INPUTS),$(LAYOUT_VERSION))
+	$(call content_stamp,$(BUILD)/6_route.odb flow/eco.tcl $(ROUTE_INPUTS),$(LAYOUT_VERSION))
 
 $(BUILD)/6_1_eco.odb $(BUILD)/final.def $(BUILD)/final.v &: $(STAMPS)/6_1_eco.md5
-	$(call repair_run,flow/eco.tcl,6_1_eco)
+	$(call layout_run,flow/eco.tcl,6_1_eco)
 	test -s $(BUILD)/6_1_eco.odb
 	test -s $(BUILD)/final.def
 	test -s $(BUILD)/final.v

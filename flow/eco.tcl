@@ -28,15 +28,7 @@ report_scene_slack $report "routed, "
 # REPAIR
 # Taps out of the tolerance are sized again and timing is repaired on the extracted wires. Nets on cells that
 # changed or moved, and nets that gained or lost pins, have their wires taken away, and the router joins them again.
-# A second round follows when setup is still short of the margin.
-# Sign-off's extraction put the lane merge paths 0.085 ns behind the flow's (run 012), so the ECO aims at 0.12 ns.
-set eco_setup_margin 0.12
-
-# Repair settings that only some tools take come from a hook, which the build names.
-if {[info exists ::env(FLOW_ECO_HOOK)] && $::env(FLOW_ECO_HOOK) ne ""} {
-  source $::env(FLOW_ECO_HOOK)
-}
-
+# A second round follows when setup is still short of the flow's margin.
 for {set round 1} {$round <= 2} {incr round} {
   set before [dict create]
   foreach inst [[block] getInsts] {
@@ -48,7 +40,7 @@ for {set round 1} {$round <= 2} {incr round} {
   }
   global_route -start_incremental
   set resized [retune_sram_taps [lindex $scan_domains 0] "" $report]
-  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
 
@@ -83,7 +75,7 @@ for {set round 1} {$round <= 2} {incr round} {
 
   extract_routes $build_dir/6_1_eco.spef
   report_scene_slack $report "round $round, "
-  if {[sta::worst_slack -max -scene func_slow] >= $eco_setup_margin} {
+  if {[sta::worst_slack -max -scene func_slow] >= $setup_margin} {
     break
   }
 }
