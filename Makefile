@@ -197,7 +197,7 @@ FORCE:
 # FLOORPLAN CHECK
 .PHONY: floorplan_check floorplan_check_cases check
 
-floorplan_check: $(BUILD)/4_place.odb
+floorplan_check: $(BUILD)/6_1_eco.odb
 	$(floorplan_check_run)
 
 floorplan_check_cases: $(BUILD)/4_place.odb

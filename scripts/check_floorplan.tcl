@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 if {[info exists ::env(CHECK_SETTINGS)] && $::env(CHECK_SETTINGS) ne ""} {
   source $::env(CHECK_SETTINGS)
 }
-set database [setting_from_env CHECK_DB $build_dir/4_place.odb]
+set database [setting_from_env CHECK_DB $build_dir/6_1_eco.odb]
 
 set misses {}
 proc miss {text} {
@@ -33,6 +33,7 @@ set grid [[[ord::get_db] getTech] getManufacturingGrid]
 set tolerance [microns $grid]
 
 # UTILIZATION
+# Cells and macros over the core on the final database, with the tree and the repairs in and fill left out
 set cell_area 0.0
 set macro_area 0.0
 set unplaced 0
@@ -41,7 +42,7 @@ foreach inst [[block] getInsts] {
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } else {
+  } elseif {[$master getName] ni $fill_cells} {
     set cell_area [expr {$cell_area + $area}]
   }
   if {![$inst isPlaced]} {
