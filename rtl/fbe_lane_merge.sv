@@ -99,27 +99,22 @@ module fbe_lane_merge
     end
   end
 
-  logic hold_clk;
-
-  fbe_clock_gate u_hold_gate (
-    .clk        (clk),
-    .enable     (step_fire),
-    .test_enable(scan_en),
-    .gated_clk  (hold_clk)
-  );
-
-  always_ff @(posedge hold_clk) begin
-    h_set <= step_set;
-    h_entry_set <= {SET_COPIES{step_set}};
-    h_last <= step_last;
-    h_count <= step_count;
-    h_top <= in_top;
-    for (int j = 0; j < STEP_RUNS; j++) begin
-      h_start[j] <= in_start[j];
-      h_end[j] <= in_end[j];
-      h_reach_high[j] <= {1'b0, in_end[j]} + 1'b1;
-      h_reach_low[j] <= in_start[j] - 1'b1;
-      h_at_zero[j] <= (in_start[j] == '0);
+  // The hold registers load on the ungated clock with an enable. Behind a clock gate of their own they were clocked
+  // 0.44 ns after the touch registers that they feed, which the touch stage could not absorb.
+  always_ff @(posedge clk) begin
+    if (step_fire) begin
+      h_set <= step_set;
+      h_entry_set <= {SET_COPIES{step_set}};
+      h_last <= step_last;
+      h_count <= step_count;
+      h_top <= in_top;
+      for (int j = 0; j < STEP_RUNS; j++) begin
+        h_start[j] <= in_start[j];
+        h_end[j] <= in_end[j];
+        h_reach_high[j] <= {1'b0, in_end[j]} + 1'b1;
+        h_reach_low[j] <= in_start[j] - 1'b1;
+        h_at_zero[j] <= (in_start[j] == '0);
+      end
     end
   end
 
