@@ -5,7 +5,6 @@ module fbe_lane_merge
   input  logic                                clk,
   input  logic                                rst_n,
   input  logic                                dp_clear,
-  input  logic                                scan_en,
 
   // STEPS
   input  logic                                step_valid,
@@ -99,8 +98,9 @@ module fbe_lane_merge
     end
   end
 
-  // The hold registers load on the ungated clock with an enable. Behind a clock gate of their own they were clocked
-  // 0.44 ns after the touch registers that they feed, which the touch stage could not absorb.
+  // The hold, touch and union registers load on the ungated clock with an enable. Behind clock gates of their own
+  // the touch registers were clocked up to 0.48 ns before the registers that feed them, which the touch stage,
+  // the longest of the lane, could not absorb.
   always_ff @(posedge clk) begin
     if (step_fire) begin
       h_set <= step_set;
@@ -217,27 +217,20 @@ module fbe_lane_merge
     end
   end
 
-  logic touch_clk;
-
-  fbe_clock_gate u_touch_gate (
-    .clk        (clk),
-    .enable     (h_advance),
-    .test_enable(scan_en),
-    .gated_clk  (touch_clk)
-  );
-
-  always_ff @(posedge touch_clk) begin
-    t_set <= h_set;
-    t_last <= h_last;
-    t_count <= h_count;
-    t_top <= h_top;
-    t_start <= h_start;
-    t_end <= h_end;
-    t_low <= span_low;
-    t_high <= span_high;
-    t_any <= span_any;
-    t_link <= span_link;
-    t_mask <= span_mask;
+  always_ff @(posedge clk) begin
+    if (h_advance) begin
+      t_set <= h_set;
+      t_last <= h_last;
+      t_count <= h_count;
+      t_top <= h_top;
+      t_start <= h_start;
+      t_end <= h_end;
+      t_low <= span_low;
+      t_high <= span_high;
+      t_any <= span_any;
+      t_link <= span_link;
+      t_mask <= span_mask;
+    end
   end
 
   // UNION STAGE
@@ -333,23 +326,16 @@ module fbe_lane_merge
     end
   end
 
-  logic union_clk;
-
-  fbe_clock_gate u_union_gate (
-    .clk        (clk),
-    .enable     (t_valid),
-    .test_enable(scan_en),
-    .gated_clk  (union_clk)
-  );
-
-  always_ff @(posedge union_clk) begin
-    r_set <= t_set;
-    r_last <= t_last;
-    r_touch <= touch_ahead;
-    r_reach <= t_top;
-    r_count <= union_count;
-    r_runs <= union_runs;
-    r_mask <= t_mask;
+  always_ff @(posedge clk) begin
+    if (t_valid) begin
+      r_set <= t_set;
+      r_last <= t_last;
+      r_touch <= touch_ahead;
+      r_reach <= t_top;
+      r_count <= union_count;
+      r_runs <= union_runs;
+      r_mask <= t_mask;
+    end
   end
 
   // MERGE LOOP
