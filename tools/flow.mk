@@ -12,6 +12,10 @@ LAYOUT_VERSION := $(shell $(LAYOUT_TOOL) --version 2>/dev/null)
 layout_run = FLOW_BUILD=$(BUILD) FLOW_THREADS=$(LAYOUT_THREADS) FBE_CORNER=slow \
   $(LAYOUT_TOOL) -no_init -no_splash -exit -threads $(LAYOUT_THREADS) -log $(LOGS)/$(2).log $(1)
 
+# $(call eco_run,SCRIPT,LOG) runs the ECO stage with the hook that adds laypnr's routed repair.
+ECO_HOOK := tools/eco_hook.tcl
+eco_run = FLOW_ECO_HOOK=$(ECO_HOOK) $(call layout_run,$(1),$(2))
+
 # SIMULATION
 # $(call sim_run,FILE_LIST,TOP,SEED) compiles and runs a testbench in four states.
 SIM_TOOL ?= poppy
