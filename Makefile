@@ -136,10 +136,10 @@ $(BUILD)/6_route.odb: $(STAMPS)/6_route.md5
 eco: $(BUILD)/6_1_eco.odb
 
 $(STAMPS)/6_1_eco.md5: $(BUILD)/6_route.odb FORCE
-	$(call content_stamp,$(BUILD)/6_route.odb flow/eco.tcl $(ROUTE_INPUTS),$(LAYOUT_VERSION))
+	$(call content_stamp,$(BUILD)/6_route.odb flow/eco.tcl $(ECO_HOOK) $(ROUTE_INPUTS),$(LAYOUT_VERSION))
 
 $(BUILD)/6_1_eco.odb $(BUILD)/final.def $(BUILD)/final.v &: $(STAMPS)/6_1_eco.md5
-	$(call layout_run,flow/eco.tcl,6_1_eco)
+	$(call eco_run,flow/eco.tcl,6_1_eco)
 	test -s $(BUILD)/6_1_eco.odb
 	test -s $(BUILD)/final.def
 	test -s $(BUILD)/final.v

@@ -28,7 +28,9 @@ report_scene_slack $report "routed, "
 # REPAIR
 # Taps out of the tolerance are sized again and timing is repaired on the extracted wires. Nets on cells that
 # changed or moved, and nets that gained or lost pins, have their wires taken away, and the router joins them again.
-# A second round follows when setup is still short of the flow's margin.
+# A second round follows when setup is still short of the flow's margin. Slew and load keep 15% in hand, since
+# sign-off's wire capacitance at slow put eight pins 0.072 ns over the 1.0 ns limit that the flow had met (run 013).
+set eco_limit_margin 15
 for {set round 1} {$round <= 2} {incr round} {
   set before [dict create]
   foreach inst [[block] getInsts] {
@@ -40,6 +42,7 @@ for {set round 1} {$round <= 2} {incr round} {
   }
   global_route -start_incremental
   set resized [retune_sram_taps [lindex $scan_domains 0] "" $report]
+  repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
   repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
@@ -78,6 +81,16 @@ for {set round 1} {$round <= 2} {incr round} {
   if {[sta::worst_slack -max -scene func_slow] >= $setup_margin} {
     break
   }
+}
+
+# ROUTED REPAIR OF THE TOOL
+# Sign-off's slow corner takes the maximum wire capacitance, which put the lane paths 0.085 ns behind the flow's
+# nominal extraction (run 012). A routed repair that the build names in a hook aims that much beyond the margin.
+set eco_signoff_margin [expr {$setup_margin + 0.085}]
+if {[info exists ::env(FLOW_ECO_HOOK)] && $::env(FLOW_ECO_HOOK) ne ""} {
+  source $::env(FLOW_ECO_HOOK)
+  extract_routes $build_dir/6_1_eco.spef
+  report_scene_slack $report "routed repair, "
 }
 
 # Extraction drops the router's patches, which a last pass puts back.
