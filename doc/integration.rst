@@ -1,41 +1,265 @@
 Integration notes
 =================
 
-Tamandua-FBE is one flat hard block, ``fbe``, placed twice on the chip, once per
-test site. It sits in the narrow channel between the two comparator banks, with
-the fail input on the west edge, the readout on the east edge, the register
-port on the north edge and clock, reset and test pins at the centre of the
-south edge.
+Tamandua-FBE is one flat hard block, ``fbe``. The chip places two of them, one
+per test site, each in the channel between the comparator banks of its site
+with its long axis along the channel. Fail beats enter on the west edge, row
+lists leave on the east edge, the register port is on the north edge and the
+clock, resets and scan ports are at the centre of the south edge. What is seen
+at the ports and registers is given in the Tamandua-FBE interface note. The
+block is not signed off yet.
 
-Views
------
+Outline and pins
+----------------
 
-The hand-off holds the GDS, the LEF abstract, the routed netlist, the SPEF and
-the Liberty timing models at the derated corners, with the SDC of each mode.
-``make route gds`` builds the GDS, the routed DEF and the netlist. The LEF
-abstract, the SPEF and the timing models have no make target yet.
+The die of run 012 is 4853.76 x 1213.38 um (5.890 mm2, aspect 4.0). The core stands
+9.6 um inside the east and west edges and 7.56 um inside the north and south
+edges, and holds the 15 SRAM macros and about 140,000 cells (Tamandua-FBE
+specification, section Size). Pins stand on the die edge in the stretches that
+the SRAM rows leave free.
 
-Clocks
+=====  ============================================================  ====  ======  ================
+Edge   Ports                                                         Pins  Layer   Stretch, run 012
+=====  ============================================================  ====  ======  ================
+West   ``fail_valid``, ``fail_mask[127:0]``, ``fail_row[9:0]``,      146   Metal3  y 175 to 997 um
+       ``fail_beat[4:0]``, ``fail_last``, ``fail_ready``
+East   ``rd_valid``, ``rd_data[63:0]``, ``rd_ready``                 66    Metal3  y 363 to 639 um
+North  ``cfg_clk``, ``cfg_rst_n``, ``cfg_req``, ``cfg_we``,          81    Metal4  x 487 to 686 um
+       ``cfg_addr[11:0]``, ``cfg_wdata[31:0]``, ``cfg_ack``,
+       ``cfg_rdata[31:0]``
+South  ``clk``, ``rst_n``, ``test_mode``, ``scan_en``,               66    Metal4  x 2308 to 2545 um
+       ``scan_in[30:0]``, ``scan_out[30:0]``
+=====  ============================================================  ====  ======  ================
+
+``clk`` is fixed at the centre of the south edge (x 2426.9 um). The pin placer
+chooses the order of the other pins within their stretch in each run, so the
+chip takes pin positions from the LEF abstract of the released run. VDD and VSS
+are the TopMetal1 stripes described under Power.
+
+The block is timed with every input driven by ``sg13g2_buf_4`` and every output
+loaded with 20 fF. Each port has a buffer of its own beside its pin.
+
+Orientation
+-----------
+
+The fail input must face the comparator bank that drives it, and the 4:1
+outline only fits the channel with its long axis along it. Rotations by 90
+degrees are therefore not allowed. The other four orientations are allowed,
+since the cell site, the cells and the SRAM macros all allow mirroring in x and
+y.
+
+===========  ==========  =======  =============  ==============
+Orientation  Fail input  Readout  Register port  Clock and scan
+===========  ==========  =======  =============  ==============
+R0           west        east     north          south
+MX           west        east     south          north
+MY           east        west     north          south
+R180         east        west     south          north
+===========  ==========  =======  =============  ==============
+
+MX mirrors about the horizontal axis and MY about the vertical axis. A site
+whose comparator bank lies to the west takes R0 or MX, and one whose bank lies
+to the east takes MY or R180. The choice between the two then follows from
+where the register port host and the clock and test sources are. Note that MX
+reverses the order of the pins on the west and east edges, and MY on the north
+and south edges. The IR drop analysis was run in R0 only (see Power).
+
+Clocks and port budgets
+-----------------------
+
+``clk`` (150 MHz) enters at the centre of the south edge and feeds a buffered
+tree over the whole block. ``cfg_clk`` (50 MHz, asynchronous to ``clk``) has a
+small tree of its own. The block's port budgets count from the mean arrival of each clock at the
+block's registers, not from its clock pin. The chip must therefore balance its
+clock tree so that the comparator array and the host link see ``clk`` at the
+same time as the block's registers, which means reaching the block's ``clk``
+pin earlier by the block's insertion delay. The Liberty views give it at each
+corner. Insertion delay is at most 3.0 ns and skew at most 0.6 ns at every
+corner, SRAM clock pins included.
+
+===========  =======  ===================  ============  ===
+Clock        Corner   Insertion delay, ns  Skew, ns      Run
+===========  =======  ===================  ============  ===
+``clk``      slow     2.13                 0.553         011
+``clk``      typical  not recorded         not recorded
+``clk``      fast     not recorded         not recorded
+``cfg_clk``  slow     not recorded         not recorded
+``cfg_clk``  fast     not recorded         not recorded
+===========  =======  ===================  ============  ===
+
+The budgets below are the delays outside the block that its constraints
+assume, counted from the clock's mean arrival at the block's registers: from
+that edge to an input pin, and from an output pin to the capturing register
+with its setup. Every minimum delay is 0. In the shift mode every port has
+8.0 ns each way.
+
+==========================================  ===========  =========  ==========
+Ports                                       Clock        Input, ns  Output, ns
+==========================================  ===========  =========  ==========
+``fail_*``                                  ``clk``      3.0        3.0
+``rd_*``                                    ``clk``      3.3        3.3
+``cfg_*``                                   ``cfg_clk``  8.0        8.0
+``test_mode``, ``scan_en``, chains 0 to 29  ``clk``      3.0        3.0
+chain 30                                    ``cfg_clk``  3.0        3.0
+==========================================  ===========  =========  ==========
+
+Resets
 ------
 
-Port delays are counted from the mean arrival of ``clk`` at the block's
-registers. The chip clocks the comparator array and the host link with the
-same insertion delay as the block's registers, which the timing models give.
-``cfg_clk`` is asynchronous to ``clk``, and the block synchronizes between
-them.
+``rst_n`` resets the core and ``cfg_rst_n`` the register port. Both are active
+low, asserted asynchronously and released through a two-flop synchronizer in
+their own clock domain, so the chip can drive them from any source without
+timing them to a clock. The clock must run after the release. The core then
+clears its directory and threads its free lists, which took 259 cycles of
+``clk`` in the testbench (run 011), and holds ``fail_ready`` low until that
+ends. ``rst_n`` also resets the register port's handshake. ``cfg_rst_n`` alone
+leaves capture and readout running. The interface note, section Resets, gives
+what each reset alone does to an access in flight.
+
+Register port crossing
+----------------------
+
+The register port runs on ``cfg_clk`` with a four-phase handshake. The host
+raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable and
+keeps them until ``cfg_ack`` rises. The block performs the access in the
+``clk`` domain and raises ``cfg_ack``, with ``cfg_rdata`` for a read. The host
+then drops ``cfg_req``, and the block drops ``cfg_ack``. An access takes about
+eight ``cfg_clk`` cycles at the nominal clocks.
+
+Inside the block only the request and acknowledge levels cross, each through a
+two-flop synchronizer, and the address, write data and read data are held
+still in registers while the levels are up. The block bounds these paths
+itself (6.0 ns), so the chip treats ``clk`` and ``cfg_clk`` as asynchronous and
+needs no timing between them.
+
+Scan
+----
+
+The block has full scan in 31 chains. Chains 0 to 29 are clocked by ``clk``
+and hold 634 or 635 flops each, and chain 30 is clocked by ``cfg_clk`` and holds
+60 flops (run 012). No chain crosses between the clocks. Chain ``n`` runs from
+``scan_in[n]`` to ``scan_out[n]``, both on the south edge.
+
+* Shift: ``test_mode`` and ``scan_en`` at 1, both clocks at 50 MHz, and
+  ``rst_n`` and ``cfg_rst_n`` held at 1. ``test_mode`` makes both reset
+  synchronizers transparent, and ``scan_en`` is also the test enable of every
+  clock gate, so every register shifts.
+* Functional use: ``test_mode`` and ``scan_en`` at 0.
+
+The chains are stitched in the layout, so the RTL and the synthesized netlist
+drive ``scan_out`` low. The placement stage writes the order of every chain,
+flop by flop, to ``scan_chains.txt`` in the build folder. A chain never ends on
+the first flop of a synchronizer.
 
 Power
 -----
 
-The block's grid ends on TopMetal1 stripes, which run north to south over the
-whole core. The chip's TopMetal2 straps run east to west with a VDD and VSS
-pair every 200 um of block height and connect to the stripes where they cross.
-The block's static IR drop is held to 3% per rail with these feed points, and
-the chip's own drop comes on top.
+The block has one supply, VDD and VSS, and the SRAM array supply is joined to
+VDD. Metal1 rails feed the cells, and TopMetal1 stripes run north to south over
+the whole core: 2.2 um wide, a VDD stripe every 30 um and a VSS stripe 15 um
+beside it, 161 of each (run 012). Metal5 straps over the SRAMs join their
+supply pins. The TopMetal1 stripes are the block's supply pins.
 
-Test
-----
+The chip's TopMetal2 straps run east to west and must cross every stripe. The
+analysis takes a VDD and VSS pair every 200 um of block height, VDD at 100,
+300, 500, 700, 900 and 1100 um above the south edge and VSS 20 um above each,
+so the block is fed every 30 um along each strap. If the chip's straps fall
+elsewhere, we regenerate the feed points and repeat the analysis.
 
-``test_mode`` must be 1 and ``scan_en`` 1 for scan shift at 50 MHz on both
-clocks. Chains 0 to 29 are clocked by ``clk`` and chain 30 by ``cfg_clk``. In
-functional use both pins are held at 0.
+==========================================  =====================================  ===
+Figure                                      Value                                  Run
+==========================================  =====================================  ===
+Power on the testbench workload             60.1 mW                                011
+Static IR drop, worst rail                  0.078% (0.94 mV)                       011
+Feed points                                 948 VDD, 954 VSS                       011
+Grid current density                        all 1,611,212 segments and vias        011
+                                            within half the DC limit
+==========================================  =====================================  ===
+
+The drops of the block and of the chip add. The block uses 0.078% of the 3%
+per rail, so the chip's grid may drop up to 2.92% between the supply and the
+strap crossings over the block.
+
+Keep-outs and routing layers
+----------------------------
+
+* The block routes signals and clocks on Metal1 to Metal5 and its grid on
+  TopMetal1. The chip routes nothing over the block below TopMetal2.
+* TopMetal2 is the chip's over the whole block, for its supply straps and any
+  other wiring.
+* Inside the block the SRAMs block Metal1 to Metal4, and the clock trunks take
+  Metal4 and Metal5 tracks at double width.
+* The chip reaches the pins on Metal3 (east and west) and Metal4 (north and
+  south) at the die edge. Pins keep 20 um from each corner.
+
+Long-life setup
+---------------
+
+The views carry the tester line's long-life setup:
+
+* a late derate of 1.113 on cell delays in setup checks at the slow corner,
+  macros included (5% variation times 6% aging), so the chip applies no further
+  derate to the block's arcs
+* 5% early and late variation on cell and net delays at every corner
+* maximum transition of 1.0 ns on data and 0.5 ns on clock pins, which the
+  chip must also meet on the nets that it drives into the block
+* clock trunks, from each clock root to the last buffer level, on Metal4 and
+  Metal5 at double width and spacing
+* a power grid checked against half the technology LEF's DC current limits
+
+Views
+-----
+
+``make views`` writes every view to ``build/fbe/views/`` from the final routed
+database and then compares the views with that database. The corners are slow
+(1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C, with the SRAMs
+at -55 C).
+
+=============================  ===================================================
+View                           Contents
+=============================  ===================================================
+``fbe.gds``                    the routed layout, as DRC and LVS check it
+``fbe.lef``                    abstract: outline, signal pins, TopMetal1 supply
+                               pins, and Metal1 to Metal5 and TopMetal1 closed
+                               over the outline except around the pins
+``fbe_slow.lib``,              timing models with the derates of their corner.
+``fbe_fast.lib``,              The typical model is not signed off and says so in
+``fbe_typical.lib``            its header.
+``fbe.v``, ``fbe_pg.v``        routed netlist without supply pins, for timing and
+                               simulation, and with them, for LVS
+``fbe_CORNER.spef``            extracted parasitics, one file a corner
+``fbe_MODE_CORNER.sdc``        constraints of ``func`` and ``shift`` at each
+                               corner, with the port delays counted from the
+                               clock edge at the block's clock port
+=============================  ===================================================
+
+Notes on the views:
+
+* The Liberty models are written in the ``func`` mode. The resets have setup
+  arcs in them, but the constraints bound the reset paths by a 6.0 ns path
+  delay, so the view check leaves them out.
+* The SDC gives each port delay as a number, counted from the arrival of the
+  clock at the block's registers that the constraints take as reference.
+  Inputs keep their slack exactly. Outputs lose the credit for the clock path
+  that they share with that reference, which a number cannot carry, so they
+  are pessimistic by up to 0.13 ns at slow.
+* The slow and fast SPEF scale the extracted capacitance by 1.12 and 0.88,
+  as sign-off extracts those corners.
+
+``make views`` fails when the LEF's outline, pins, layers or sides differ from
+the routed database, when a model's port arcs stray more than 20 ps or 2% from
+flat timing of the routed netlist and its SPEF at the same corner, when a
+written SDC is looser than the constraints, or when the netlist is not proved
+equal to the RTL. ``make views_cases`` shows it failing on a moved pin, a pin
+on another layer, a model written with two corners loaded and a loosened SDC.
+
+Not checked
+-----------
+
+* The chip's own IR drop, and the actual positions of its TopMetal2 straps.
+* Timing inside the SRAM macros beyond their Liberty models.
+* The extra DRC rules of the kit's deck, which the release leaves out for a
+  block of this size. DRC and LVS treat the SRAMs as black boxes.
+* Orientations other than R0 in the IR drop analysis.
+* Capture with ``test_mode`` at 1, which no mode times, and test pattern
+  generation.

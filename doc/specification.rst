@@ -8,7 +8,7 @@ mask into column runs, merges them into a sorted list of at most 32 runs for
 each of 1,024 rows, and streams a row's list to the host on request. It is one
 flat level, ``fbe``, closed on IHP SG13G2 at 150 MHz with the long-life setup.
 The ports, registers and row rules are in the interface note. This document
-gives the implementation: units, their interfaces, the pipeline, timing
+gives the implementation: units, their interfaces, the pipeline, size, timing
 budgets, floorplan and clocking.
 
 Units
@@ -318,6 +318,58 @@ bursts over rows of 16 kept nodes a lane is busy for about 2N + 34 = 66 cycles
 per 32-beat burst, so three lanes are the least that take one beat a cycle
 (DR-10).
 
+Size
+----
+
+We plan the block at about 140,000 placed cells with three lanes and 15 SRAM
+macros. The requirement estimated 105,000, and the first plan allowed 22,000
+cells a lane (DR-12) and 8% for the clock tree, fanout and hold buffers. The
+function and the lane count stay as they are.
+
+Three lanes are the least that meet the whole-row rate (DR-10). A whole-row
+burst over a row of 16 kept nodes keeps its lane busy for about 66 cycles, and
+a new burst arrives every 32 cycles, so three lanes must share the load.
+Synthesis puts a lane at about 24,900 cells (24,818 to 24,993 in run 013, with
+the enable multiplexers of the merge unit's ungated stages) and the rest of the
+block at 32,576, for 107,258 synthesized cells.
+
+The table counts the cells of the final routed database of run 013 by origin,
+with ``scripts/cell_breakdown.tcl``. Shares are of the synthesized cells.
+
+=================================================  =======  ======
+Origin                                             Cells    Share
+=================================================  =======  ======
+Synthesized cells, kept or rebuilt by repair       95,268   88.8%
+Setup repair buffers and inverters                 23,750   22.1%
+Fanout, transition and capacitance buffers         5,271    4.9%
+Clock tree buffers                                 4,126    3.8%
+Hold buffers                                       849      0.8%
+Scan enable tree                                   3,299    3.1%
+Hold buffers on scan shift paths                   4,894    4.6%
+Port buffers                                       331      0.3%
+Tie cells                                          3,683    3.4%
+Spare cells and their ties                         713      0.7%
+Antenna diodes                                     1        0.0%
+Placed cells                                       142,185  132.6%
+Fill cells, not counted                            172,779
+=================================================  =======  ======
+
+Setup repair rebuilt part of the synthesized logic as 6,239 gates under names
+of its own and removed buffers, so the synthesized logic ends 11,990 cells
+smaller than synthesis wrote it.
+The tree, fanout and hold buffers together come to 9.5%, against the planned
+8%. The rest of the growth is what the plan left out:
+
+* setup repair, which adds the most
+* the scan enable tree, which reaches all 19,114 scan flops, and the hold
+  buffers of the shift paths
+* tie cells, because the reset pins of the registers without a reset and the
+  unused SRAM inputs are tied in clusters of at most eight loads
+* port buffers and spare cells
+
+At the same ratio, two lanes would place about 109,000 cells but miss the
+whole-row rate, and four lanes about 175,000 (estimates).
+
 Timing budgets
 --------------
 
@@ -361,7 +413,11 @@ rules on its small tree.
 
 Clock gates (``fbe_clock_gate``) stop each lane buffer set and the readout
 buffer when they are idle. Their test enable is ``scan_en``, so every register
-shifts in scan mode.
+shifts in scan mode. The hold, touch and union registers of the merge unit
+load on the ungated clock with an enable instead. Behind gates of their own the
+touch registers were clocked up to 0.48 ns before the registers that feed them
+(run 013), and the touch stage is the longest path of the lane. The set select
+of the touch stage is held in four copies, each selecting eight list entries.
 
 ``rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released through
 two-flop synchronizers, which ``test_mode`` makes transparent. The only signals

@@ -24,5 +24,6 @@ Run   Netlist                     Stage      WNS (ns)  TNS (ns)   Hold      Over
 009b  run 009a, pads tried        route      +0.051    0.000      +0.113    14,610    0    2.357       ``009_make_run.rst``
 010   run 006, whole sign-off     sign-off   -0.055    n/a        +0.074    n/a       0    2.354       ``010_first_signoff.rst``
 011   rebuilt from current RTL    sign-off   +0.079    0.000      +0.088    n/a       0    2.356       ``011_second_signoff.rst``
+012   run 011, fixed outline      sign-off   -0.085    n/a        +0.097    0.0996    0    2.353       ``012_outline_ties_eco.rst``
+013   merge unit ungated          sign-off   pass      n/a        pass      0.0986    0    2.404       ``013_merge_clocks.rst``
 ====  ==========================  =========  ========  =========  ========  ========  ===  ==========  ===================================
-
