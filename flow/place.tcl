@@ -310,9 +310,11 @@ report_line $report "longest chain in [lindex $scan_domains 0]: $longest flops, 
 
 # TIE CLUSTERS
 # The loads of each tie net are split by place: squares of the cluster grid, cut into runs of at most the cluster
-# size from west to east, each with a tie cell of its own at its centre, which detailed placement legalizes. The
-# first cluster stays on the original net and cell, with any port of the net. Tie nets and cells are then kept
-# from repair, so that no buffer goes on a constant net.
+# size from west to east, each with a tie cell of its own at its centre, which detailed placement legalizes. Each
+# SRAM pin gets a tie cell of its own, because a tie net joining neighbouring SRAM pins left Metal2 notches at the
+# pins that the router's checker passed and sign-off's DRC did not (run 014). The first cluster stays on the
+# original net and cell, with any port of the net. Tie nets and cells are then kept from repair, so that no buffer
+# goes on a constant net.
 set db [ord::get_db]
 set split_ties 0
 foreach tie [tie_cells] {
@@ -323,14 +325,18 @@ foreach tie [tie_cells] {
   set net [$output getNet]
   set grid [dbu $tie_cluster_grid]
   set squares [dict create]
+  set clusters {}
   foreach iterm [$net getITerms] {
     if {[$iterm getInst] eq $tie} {
       continue
     }
     lassign [pin_centre $iterm] x y
-    dict lappend squares [list [expr {$y / $grid}] [expr {$x / $grid}]] [list $iterm $x $y]
+    if {[is_macro [$iterm getInst]]} {
+      lappend clusters [list [list $iterm $x $y]]
+    } else {
+      dict lappend squares [list [expr {$y / $grid}] [expr {$x / $grid}]] [list $iterm $x $y]
+    }
   }
-  set clusters {}
   foreach key [lsort -index 0 -integer [lsort -index 1 -integer [dict keys $squares]]] {
     set loads [lsort -integer -index 1 [dict get $squares $key]]
     for {set i 0} {$i < [llength $loads]} {incr i $tie_cluster_size} {
