@@ -12,14 +12,14 @@ block is not signed off yet.
 Outline and pins
 ----------------
 
-The die of run 012 is 4853.76 x 1213.38 um (5.890 mm2, aspect 4.0). The core stands
+The die is 4853.76 x 1213.38 um (5.890 mm2, aspect 4.0). The core stands
 9.6 um inside the east and west edges and 7.56 um inside the north and south
 edges, and holds the 15 SRAM macros and about 140,000 cells (Tamandua-FBE
 specification, section Size). Pins stand on the die edge in the stretches that
 the SRAM rows leave free.
 
 =====  ============================================================  ====  ======  ================
-Edge   Ports                                                         Pins  Layer   Stretch, run 012
+Edge   Ports                                                         Pins  Layer   Stretch, run 014
 =====  ============================================================  ====  ======  ================
 West   ``fail_valid``, ``fail_mask[127:0]``, ``fail_row[9:0]``,      146   Metal3  y 175 to 997 um
        ``fail_beat[4:0]``, ``fail_last``, ``fail_ready``
@@ -80,11 +80,12 @@ corner, SRAM clock pins included.
 ===========  =======  ===================  ============  ===
 Clock        Corner   Insertion delay, ns  Skew, ns      Run
 ===========  =======  ===================  ============  ===
-``clk``      slow     2.13                 0.553         011
-``clk``      typical  not recorded         not recorded
-``clk``      fast     not recorded         not recorded
-``cfg_clk``  slow     not recorded         not recorded
-``cfg_clk``  fast     not recorded         not recorded
+``clk``      slow     2.100                0.556         014
+``clk``      typical  1.296                0.332         014
+``clk``      fast     0.850                0.204         014
+``cfg_clk``  slow     0.311                0.004         014
+``cfg_clk``  typical  0.197                0.003         014
+``cfg_clk``  fast     0.131                0.002         014
 ===========  =======  ===================  ============  ===
 
 The budgets below are the delays outside the block that its constraints
@@ -111,7 +112,7 @@ low, asserted asynchronously and released through a two-flop synchronizer in
 their own clock domain, so the chip can drive them from any source without
 timing them to a clock. The clock must run after the release. The core then
 clears its directory and threads its free lists, which took 259 cycles of
-``clk`` in the testbench (run 011), and holds ``fail_ready`` low until that
+``clk`` in the testbench (run 014), and holds ``fail_ready`` low until that
 ends. ``rst_n`` also resets the register port's handshake. ``cfg_rst_n`` alone
 leaves capture and readout running. The interface note, section Resets, gives
 what each reset alone does to an access in flight.
@@ -136,8 +137,8 @@ Scan
 ----
 
 The block has full scan in 31 chains. Chains 0 to 29 are clocked by ``clk``
-and hold 634 or 635 flops each, and chain 30 is clocked by ``cfg_clk`` and holds
-60 flops (run 012). No chain crosses between the clocks. Chain ``n`` runs from
+and hold 635 or 636 flops each, and chain 30 is clocked by ``cfg_clk`` and holds
+60 flops (run 014). No chain crosses between the clocks. Chain ``n`` runs from
 ``scan_in[n]`` to ``scan_out[n]``, both on the south edge.
 
 * Shift: ``test_mode`` and ``scan_en`` at 1, both clocks at 50 MHz, and
@@ -157,7 +158,7 @@ Power
 The block has one supply, VDD and VSS, and the SRAM array supply is joined to
 VDD. Metal1 rails feed the cells, and TopMetal1 stripes run north to south over
 the whole core: 2.2 um wide, a VDD stripe every 30 um and a VSS stripe 15 um
-beside it, 161 of each (run 012). Metal5 straps over the SRAMs join their
+beside it, 161 of each (run 014). Metal5 straps over the SRAMs join their
 supply pins. The TopMetal1 stripes are the block's supply pins.
 
 The chip's TopMetal2 straps run east to west and must cross every stripe. The
