@@ -85,8 +85,9 @@ for {set round 1} {$round <= 2} {incr round} {
 
 # ROUTED REPAIR OF THE TOOL
 # Sign-off's slow corner takes the maximum wire capacitance, which put the lane paths 0.085 ns behind the flow's
-# nominal extraction (run 012). A routed repair that the build names in a hook aims that much beyond the margin.
-set eco_signoff_margin [expr {$setup_margin + 0.085}]
+# nominal extraction (run 012) and a long path from the extractor into lane 1 0.156 ns (run 015). A routed repair
+# that the build names in a hook aims 0.2 ns beyond the margin.
+set eco_signoff_margin [expr {$setup_margin + 0.2}]
 if {[info exists ::env(FLOW_ECO_HOOK)] && $::env(FLOW_ECO_HOOK) ne ""} {
   source $::env(FLOW_ECO_HOOK)
   extract_routes $build_dir/6_1_eco.spef
