@@ -25,5 +25,7 @@ Run   Netlist                     Stage      WNS (ns)  TNS (ns)   Hold      Over
 010   run 006, whole sign-off     sign-off   -0.055    n/a        +0.074    n/a       0    2.354       ``010_first_signoff.rst``
 011   rebuilt from current RTL    sign-off   +0.079    0.000      +0.088    n/a       0    2.356       ``011_second_signoff.rst``
 012   run 011, fixed outline      sign-off   -0.085    n/a        +0.097    0.0996    0    2.353       ``012_outline_ties_eco.rst``
-013   merge unit ungated          sign-off   pass      n/a        pass      0.0986    0    2.404       ``013_merge_clocks.rst``
+013   merge unit ungated          sign-off   +0.008    0.000      +0.065    0.0986    n/a  2.404       ``013_merge_clocks.rst``
+014   merge unit ungated          sign-off   +0.008    0.000      +0.065    0.0986    3    2.404       ``014_first_make_signoff.rst``
+015   SRAM pins tied alone        sign-off   -0.016    -0.025     +0.090    0.0986    0    2.404       ``015_clean_signoff.rst``
 ====  ==========================  =========  ========  =========  ========  ========  ===  ==========  ===================================
