@@ -19,7 +19,7 @@ specification, section Size). Pins stand on the die edge in the stretches that
 the SRAM rows leave free.
 
 =====  ============================================================  ====  ======  ================
-Edge   Ports                                                         Pins  Layer   Stretch, run 014
+Edge   Ports                                                         Pins  Layer   Stretch, run 016
 =====  ============================================================  ====  ======  ================
 West   ``fail_valid``, ``fail_mask[127:0]``, ``fail_row[9:0]``,      146   Metal3  y 175 to 997 um
        ``fail_beat[4:0]``, ``fail_last``, ``fail_ready``
@@ -80,12 +80,12 @@ corner, SRAM clock pins included.
 ===========  =======  ===================  ============  ===
 Clock        Corner   Insertion delay, ns  Skew, ns      Run
 ===========  =======  ===================  ============  ===
-``clk``      slow     2.100                0.556         014
-``clk``      typical  1.296                0.332         014
-``clk``      fast     0.850                0.204         014
-``cfg_clk``  slow     0.311                0.004         014
-``cfg_clk``  typical  0.197                0.003         014
-``cfg_clk``  fast     0.131                0.002         014
+``clk``      slow     2.046                0.542         016
+``clk``      typical  1.266                0.328         016
+``clk``      fast     0.827                0.214         016
+``cfg_clk``  slow     0.310                0.005         016
+``cfg_clk``  typical  0.197                0.004         016
+``cfg_clk``  fast     0.130                0.003         016
 ===========  =======  ===================  ============  ===
 
 The budgets below are the delays outside the block that its constraints
@@ -112,7 +112,7 @@ low, asserted asynchronously and released through a two-flop synchronizer in
 their own clock domain, so the chip can drive them from any source without
 timing them to a clock. The clock must run after the release. The core then
 clears its directory and threads its free lists, which took 259 cycles of
-``clk`` in the testbench (run 014), and holds ``fail_ready`` low until that
+``clk`` in the testbench (run 016), and holds ``fail_ready`` low until that
 ends. ``rst_n`` also resets the register port's handshake. ``cfg_rst_n`` alone
 leaves capture and readout running. The interface note, section Resets, gives
 what each reset alone does to an access in flight.
@@ -138,7 +138,7 @@ Scan
 
 The block has full scan in 31 chains. Chains 0 to 29 are clocked by ``clk``
 and hold 635 or 636 flops each, and chain 30 is clocked by ``cfg_clk`` and holds
-60 flops (run 014). No chain crosses between the clocks. Chain ``n`` runs from
+60 flops (run 016). No chain crosses between the clocks. Chain ``n`` runs from
 ``scan_in[n]`` to ``scan_out[n]``, both on the south edge.
 
 * Shift: ``test_mode`` and ``scan_en`` at 1, both clocks at 50 MHz, and
@@ -158,7 +158,7 @@ Power
 The block has one supply, VDD and VSS, and the SRAM array supply is joined to
 VDD. Metal1 rails feed the cells, and TopMetal1 stripes run north to south over
 the whole core: 2.2 um wide, a VDD stripe every 30 um and a VSS stripe 15 um
-beside it, 161 of each (run 014). Metal5 straps over the SRAMs join their
+beside it, 161 of each (run 016). Metal5 straps over the SRAMs join their
 supply pins. The TopMetal1 stripes are the block's supply pins.
 
 The chip's TopMetal2 straps run east to west and must cross every stripe. The
@@ -170,15 +170,15 @@ elsewhere, we regenerate the feed points and repeat the analysis.
 ==========================================  =====================================  ===
 Figure                                      Value                                  Run
 ==========================================  =====================================  ===
-Power on the testbench workload             60.1 mW                                011
-Static IR drop, worst rail                  0.078% (0.94 mV)                       011
-Feed points                                 948 VDD, 954 VSS                       011
-Grid current density                        all 1,611,212 segments and vias        011
+Power on the testbench workload             73.0 mW                                016
+Static IR drop, worst rail                  0.072% (0.87 mV)                       016
+Feed points                                 966 VDD, 966 VSS                       016
+Grid current density                        all 1,663,593 segments and vias        016
                                             within half the DC limit
 ==========================================  =====================================  ===
 
-The drops of the block and of the chip add. The block uses 0.078% of the 3%
-per rail, so the chip's grid may drop up to 2.92% between the supply and the
+The drops of the block and of the chip add. The block uses 0.072% of the 3%
+per rail, so the chip's grid may drop up to 2.93% between the supply and the
 strap crossings over the block.
 
 Keep-outs and routing layers

@@ -13,22 +13,25 @@ Commit   Steps     Result    Time (s)   Note
                                         its script name
 13b03bd  8         7 of 8    1275       the floorplan check's bad case expected
                                         the old aspect message; fixed in 38c84e9
-38c84e9  8         8 of 8    1442       the commit whose build was signed off
+38c84e9  8         8 of 8    1442       the build of runs 013 and 014
+e9ceae6  8         8 of 8    1557       the build of run 015; commit 0a2029e,
+                                        signed off in run 016, changed only
+                                        the ECO stage after it
 =======  ========  ========  =========  =======================================
 
-Steps of the passing run, with their times in seconds:
+Steps of the run on e9ceae6, with their times in seconds:
 
 ::
 
-   PASS  function (369 s)
-   PASS  flow (932 s)
+   PASS  function (402 s)
+   PASS  flow (983 s)
    PASS  flow_gate (0 s)
    PASS  flow_gate_case (0 s)
-   PASS  floorplan_check (3 s)
-   PASS  floorplan_check_cases (3 s)
-   PASS  equivalence (43 s)
-   PASS  early (89 s)
+   PASS  floorplan_check (4 s)
+   PASS  floorplan_check_cases (4 s)
+   PASS  equivalence (52 s)
+   PASS  early (109 s)
    ci: 8 passed, 0 failed
 
-The 24 minutes stay under the aim of 30 minutes and well under the limit of
+The 26 minutes stay under the aim of 30 minutes and well under the limit of
 180 minutes.
