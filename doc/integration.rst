@@ -7,7 +7,9 @@ with its long axis along the channel. Fail beats enter on the west edge, row
 lists leave on the east edge, the register port is on the north edge and the
 clock, resets and scan ports are at the centre of the south edge. What is seen
 at the ports and registers is given in the Tamandua-FBE interface note. The
-block is not signed off yet.
+block passed the whole sign-off in run 016. Its own check of the clock trunks
+is open: some trunk wires leave Metal4 and Metal5 or are under double width
+(see the README).
 
 Outline and pins
 ----------------
