@@ -17,71 +17,109 @@ registers are in [doc/interface.rst](doc/interface.rst), and
 [doc/integration.rst](doc/integration.rst) has the integration notes. The design
 review is [doc/design_review.rst](doc/design_review.rst), the protocol models
 are described in [doc/protocol_model.rst](doc/protocol_model.rst), and the run
-records are in [runs/](runs/index.rst).
+records are in [runs/](runs/index.rst). The placement by unit is in
+[doc/place_units.png](doc/place_units.png).
 
-**Status: not signed off.** The whole sign-off (run 011, commit below) passes
-27 checks, among them slack, clocks, rtl, equiv, gatesim, routing, drc and lvs,
-and fails electrical on 259 constant reset pins. Its ir check, which first
-failed on stale feed points, passed on the regenerated ones. The open items stand in
-`signoff/pending`. The RTL is frozen as of this landing: later RTL changes need
-a reason from a report, a review or a failing test.
+**Status: signed off (SIGNOFF PASS, run 016), with one own check open.** The
+whole sign-off passed 28 checks, among them slack (+0.034 ns setup, +0.086 ns
+hold), electrical, clocks, drc, lvs, ir, equiv, rtl and gatesim, on the layout
+of commit 0a2029e built by `make signoff`. The project's own checks passed
+except the clock trunk check, which stands in `signoff/pending` with its
+figures. CI (`.ci/run`) passed 8 of 8 steps in a fresh clone with an empty
+HOME in 1,557 s at four threads, on commit e9ceae6, before the ECO change of
+0a2029e (`runs/ci.rst`). This is release 1.0, commit 40bc172 (tag `v1.0`): the release run
+(`signoff run signoff/fbe.toml --release`) passed 29 checks on the same build
+(`runs/release_1_0.rst`).
 
 ## Targets and results
 
-Figures of the whole sign-off come from run 011 (`runs/011_second_signoff.rst`)
-on the layout rebuilt from commit 92dc5ec; flow figures name their run.
+All figures come from run 016 (`runs/016_signoff_pass.rst`): `make signoff
+SIGNOFF_ARGS=--record` on a clone of commit e9ceae6 built from an empty folder
+(run 015) and brought to commit 0a2029e, which changed the ECO stage alone, so
+that the target redid the ECO stage and the GDS. The lane count was decided in
+run 002.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Whole-row rate | at least 995 beats per 1,000 cycles | 998 | 011, bench `workload` |
-| Short-burst rate per lane | at least 142 | 180 (540 with 3 lanes) | 011, bench `short_burst` |
+| Whole-row rate | at least 995 beats per 1,000 cycles | 998 | 016, bench `workload` |
+| Short-burst rate per lane | at least 142 | 180 (540 with 3 lanes) | 016, bench `short_burst` |
 | Lane count | 2 to 6, at least 3 for the whole-row rate | 3 | 002 |
-| Cells | about 105,000 placed | 101,616 synthesized, 139,778 placed with tree, repair and scan | 011 |
-| Setup, slow, 150 MHz, OCV and aging, both modes | no negative slack | +0.079 ns | 011, sign-off slack |
-| Hold, slow and fast, both modes | no negative slack | +0.088 ns | 011, sign-off slack |
-| Insertion delay, clk, every corner | at most 3.0 ns | 2.13 ns at slow | 011, clock tree check |
-| Skew, clk, every corner, SRAM pins included | at most 0.6 ns | 0.553 ns at slow | 011, clock tree check |
-| Trunks on Metal4 and Metal5 at double width | every trunk net | 72 short dips and 5 narrow pieces left | 011, trunk check (pending) |
-| Maximum transition | 1.0 ns data, 0.5 ns clock | 259 constant reset pins up to 1.563 ns | 011, sign-off electrical (pending) |
-| Outline aspect | 4:1 | 4.03 | 011 |
-| Utilization | 63% | 64.9% | 011, sign-off placement |
-| Static IR drop | at most 3% per rail | 0.078% (0.94 mV), fed at the 200 um strap crossings | 011, `--only power,ir` after the feed points were regenerated |
-| Current density | half the technology LEF's DC limit | every one of 1,611,212 segments and vias within it | 011, `make current_check` on sign-off's currents |
-| Scan | full scan, at most 700 flops a chain | 30 + 1 chains, longest 635, flush passes | 002 |
-| DRC and LVS | clean | clean (macros as black boxes) | 011 |
-| Power | | 60.1 mW on the workload | 011 |
+| Cells | about 105,000 placed; the specification plans about 140,000 (section Size) | 107,258 synthesized, 145,581 placed | 016, sign-off size and placement |
+| Setup, slow, 150 MHz, OCV and aging, both modes | no negative slack | +0.0336 ns | 016, sign-off slack |
+| Hold, slow and fast, both modes | no negative slack | +0.086 ns | 016, sign-off slack |
+| Insertion delay, clk, every corner | at most 3.0 ns | 2.046 ns at slow, 1.266 ns at typical, 0.827 ns at fast | 016, clock tree check |
+| Skew, clk, every corner, SRAM pins included | at most 0.6 ns | 0.542 ns at slow, 0.328 ns at typical, 0.214 ns at fast | 016, clock tree check |
+| Trunks on Metal4 and Metal5 at double width | every trunk net | 148 wires off Metal4 and Metal5 and 47 pieces under double width, one unloaded leaf net without wire | 016, trunk check (pending) |
+| Maximum transition | 1.0 ns data, 0.5 ns clock | met at every corner and mode | 016, sign-off electrical |
+| Outline | 4:1, die area 5.80 to 5.96 mm2 | 4853.76 x 1213.38 um, aspect 4.0002, 5.889 mm2 | 016, sign-off goals |
+| Utilization | 63% | 63.73% | 016, sign-off placement and floorplan check |
+| Static IR drop | at most 3% per rail | 0.072% (0.87 mV), fed at the 200 um strap crossings | 016, sign-off ir |
+| Current density | half the technology LEF's DC limit | every one of 1,663,593 segments and vias within it | 016, current check on sign-off's currents |
+| Scan | full scan, at most 700 flops a chain | 30 + 1 chains, longest 636, shift simulation passes | 016 |
+| DRC and LVS | clean | clean (macros as black boxes) | 016 |
+| Power | | 73.0 mW on the workload, 18.3 mW of it in the clock | 016, sign-off power |
 
 ## Open points
 
-- Placed cells stay well over the planned 105,000 at three lanes, the least
-  that meets the whole-row rate (design review DR-10). The lane is 23,000
-  synthesized cells, and tree, repair, scan and port buffers add 38%.
-- 259 reset pins of registers without a reset are tied high through buffers
-  that timing repair strung on the tie nets, and exceed the 1.0 ns transition
-  limit although the nets are constant.
-- The trunk check finds 72 short dips of trunk wires off Metal4 and Metal5 near
-  clock gates, and 5 single-width pieces, which the router leaves.
+- The clock trunk check (exit criterion 2) fails: 148 trunk wires leave
+  Metal4 and Metal5 away from a pin and 47 pieces are under double width, where
+  the router detours and tapers and where the ECO's routed repair routes clock
+  nets again; one leaf buffer that the ECO's tap sizing left without loads has
+  no wire. Padding the trunk cells, routing the trunks above Metal3 and
+  rerouting the faulty trunks alone did not remove them (run 012).
+- The setup margin at sign-off is +0.034 ns, under the +0.079 ns of run 011.
+  The ECO's routed repair stops short of its aim, and sign-off's maximum wire
+  capacitance at slow costs long paths up to 0.156 ns against the flow's own
+  extraction (runs 013 and 015).
+- Power rose from 60.1 mW (run 011) to 73.0 mW, since the merge unit's hold,
+  touch and union registers now take every clock edge (run 013). No target
+  bounds power.
+- Placed cells stay well over the requirement's estimate of 105,000 at three
+  lanes, the least that meets the whole-row rate (design review DR-10); the
+  specification states the planned size of about 140,000 (section Size).
 - The eight-cycle latency of the requirements is met to the lane's merge port
   (6 cycles) for an empty or loaded list. For a stored list the beat waits for
   the load, 2N + 1 cycles for N nodes. This reading of the requirement is open
   until the block's owner confirms it (DR-11).
+- The lane testbench (`tests/unit/fbe_lane_tb.sv`) passed 9 of 9 cases after
+  each RTL change of run 013 when run by hand, and is not part of CI.
+- Mutation testing passes its bar (93% of all mutants and 85% of control
+  mutants killed), but five mutants survive (sign-off's mutants notes, run
+  016: a reset synchronizer stage, two bank masks, a readout take and a free
+  list grant). Tests that kill them are still to be written.
 - Flat timing across a hierarchy does not apply: the block is one flat level.
-- The hand-off views (LEF abstract, Liberty at the derated corners, SPEF) have
-  no make target yet.
 
 ## Build and test
 
-    make route gds            # synthesis, layout and GDS
-    make clock_checks         # insertion delay, skew and trunks on the routed database
-    signoff run signoff/fbe.toml --out build/signoff/fbe   # the whole sign-off
+    make signoff              # every stage to GDS, the sign-off command, then the own checks
+    make views                # hand-off views into build/fbe/views, and their check
     make check                # the CI test command
 
+`make signoff` builds synthesis, floorplan, scan, power grid, placement, clock
+tree, global and detailed routing, the ECO stage and the GDS, checks that the
+committed feed points match the grid, runs `signoff run signoff/fbe.toml`, and
+then the project's own checks: the clock tree (insertion delay and skew at every
+corner, SRAM clock pins included), the trunks, current density at half the
+technology LEF's DC limits, floorplan and scan, the scan shift simulation
+through every chain, the four-state reset simulation, and the views. It prints
+one line a step and fails when any step fails; `SIGNOFF_ARGS=--record` records
+`runs/signoff.csv`. Single stages are `make synth`, `floorplan`, `scan`, `pdn`,
+`place`, `cts`, `grt`, `route`, `eco` and `gds`, and each reruns only when the
+content of its inputs changes.
+
+`make views` writes the GDS, the netlist with and without supply pins, the LEF
+abstract, SPEF at each corner, the resolved SDC of each mode at each corner and
+a Liberty model at the slow, fast and typical corners (typical is not signed
+off) into `build/fbe/views/`, then checks them against the routed database;
+`make views_cases` shows that check failing on bad views. `make picture` and
+`make unit_picture` regenerate the two pictures in `doc/`.
+
 `make check` runs the sign-off command's function checks with mutants and
-coverage, the flow at full size through detailed routing with its slack and
-router gate, the floorplan check and its bad cases, the equivalence check of
-the routed netlist, and the early sign-off on the placed database. It closes
-with a line `ci: N passed, N failed`. `make model` runs the Murphi protocol
-models outside CI.
+coverage, the flow at full size through the ECO stage with its slack and router
+gate, the floorplan check and its bad cases, the equivalence check of the
+routed netlist, and the early sign-off on the placed database. It closes with a
+line `ci: N passed, N failed`. `make model` runs the Murphi protocol models
+outside CI.
 
 Tools needed: the `signoff` command, which is the project's sign-off, and the
 synthesis, place-and-route, simulation and equivalence tools named in
