@@ -20,14 +20,16 @@ are described in [doc/protocol_model.rst](doc/protocol_model.rst), and the run
 records are in [runs/](runs/index.rst). The placement by unit is in
 [doc/place_units.png](doc/place_units.png).
 
-**Status: signed off (SIGNOFF PASS, run 016), with one own check open.** The
-whole sign-off passed 28 checks, among them slack (+0.034 ns setup, +0.086 ns
-hold), electrical, clocks, drc, lvs, ir, equiv, rtl and gatesim, on the layout
-of commit 0a2029e built by `make signoff`. The project's own checks passed
-except the clock trunk check, which stands in `signoff/pending` with its
-figures. CI (`.ci/run`) passed 8 of 8 steps in a fresh clone with an empty
-HOME in 1,557 s at four threads, on commit e9ceae6, before the ECO change of
-0a2029e (`runs/ci.rst`). This is release 1.0, commit 40bc172 (tag `v1.0`): the release run
+**Status: not signed off.** The sign-off command passes (SIGNOFF PASS, run
+016): 28 checks, among them slack (+0.034 ns setup, +0.086 ns hold),
+electrical, clocks, drc, lvs, ir, equiv, rtl and gatesim, on the layout of
+commit 0a2029e built by `make signoff`. The block is signed off only when such
+a run passes and every own check passes, and the clock trunk check (exit
+criterion 2) fails; it stands in `signoff/pending` with its figures. A
+`make signoff` from a clean clone of commit 2ae3c40 reproduced run 016 exactly.
+CI (`.ci/run`) passed 8 of 8 steps in a fresh clone with an empty HOME in
+1,557 s at four threads, on commit e9ceae6, before the ECO change of 0a2029e
+(`runs/ci.rst`). Release 1.0 is commit 40bc172 (tag `v1.0`): the release run
 (`signoff run signoff/fbe.toml --release`) passed 29 checks on the same build
 (`runs/release_1_0.rst`).
 
