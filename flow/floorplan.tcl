@@ -212,39 +212,157 @@ set south_gap_x0 [expr {[microns [[[lindex $south_banks $half-1] getBBox] xMax]]
 set south_gap_x1 [expr {[microns [[[lindex $south_banks $half] getBBox] xMin]] - $site_width}]
 set pin_band_y0 [expr {$band_y0 + $pin_edge_halo}]
 set pin_band_y1 [expr {$band_y1 - $pin_edge_halo}]
-set sides [dict create \
-  left [list $west_ports $pin_band_y0 $pin_band_y1] \
-  right [list $east_ports $pin_band_y0 $pin_band_y1] \
-  top [list $north_ports {*}$north_gap] \
-  bottom [list $south_ports $south_gap_x0 $south_gap_x1]]
-set placed_ports {}
-dict for {edge spec} $sides {
-  lassign $spec patterns begin end
-  set names {}
-  foreach bterm [[block] getBTerms] {
-    set name [$bterm getName]
-    if {$name in $placed_ports} {
-      continue
-    }
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        lappend names $name
-        break
-      }
-    }
-  }
-  set_io_pin_constraint -pin_names $names -region $edge:[format %.2f $begin]-[format %.2f $end]
-  lappend placed_ports {*}$names
-}
+set stretches [dict create \
+  left [list $pin_band_y0 $pin_band_y1] \
+  right [list $pin_band_y0 $pin_band_y1] \
+  top $north_gap \
+  bottom [list $south_gap_x0 $south_gap_x1]]
+
+# Pin plan, from south to north on the west and east edges and from west to east on the north and south edges. A
+# bus name stands for all its bits in index order, and name[first:last] for a run of them. The fail mask runs in
+# column order and the readout word in bit order. Each is split around its handshake and framing pins, because
+# these enable the whole port register. The clock holds the centre of the south edge, below the middle of the band.
+set pin_plan [dict create \
+  left {fail_mask[0:63] fail_valid fail_ready fail_last fail_beat fail_row fail_mask[64:127]} \
+  right {rd_data[0:31] rd_valid rd_ready rd_data[32:63]} \
+  top {cfg_addr cfg_wdata cfg_we cfg_req cfg_clk cfg_rst_n cfg_ack cfg_rdata} \
+  bottom {scan_in test_mode scan_en clk rst_n scan_out}]
+set pin_anchor_port clk
+
+# Ports by name, each bus under its base name
+set port_groups [dict create]
 foreach bterm [[block] getBTerms] {
-  if {[$bterm getName] ni $placed_ports} {
-    error "port [$bterm getName] matches no pin side"
+  set name [$bterm getName]
+  if {[regexp {^(.+)\[([0-9]+)\]$} $name -> bus bit]} {
+    dict lappend port_groups $bus [list $bit $name]
+  } else {
+    dict lappend port_groups $name [list {} $name]
   }
 }
 
-# The clock enters at the centre of the south edge, below the middle of the band.
-place_pin -pin_name clk -layer $pin_layer_vertical -location [list $centre_x $die_y0] -force_to_die_boundary
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance $pin_corner_keepout
+proc planned_ports {item groups} {
+  if {![regexp {^([A-Za-z_][A-Za-z0-9_]*)(\[([0-9]+):([0-9]+)\])?$} $item -> base range first last]} {
+    error "pin plan entry '$item' is neither a port nor a bus nor a run of bus bits"
+  }
+  if {![dict exists $groups $base]} {
+    error "pin plan entry '$item' matches no port"
+  }
+  set bits [dict get $groups $base]
+  if {[lindex $bits 0 0] eq ""} {
+    if {$range ne ""} {
+      error "pin plan entry '$item' takes bits of the single port $base"
+    }
+    return [list $base]
+  }
+  set names {}
+  foreach bit [lsort -integer -index 0 $bits] {
+    lassign $bit index name
+    if {$range eq "" || ($index >= $first && $index <= $last)} {
+      lappend names $name
+    }
+  }
+  if {$range ne "" && ($first > $last || [llength $names] != $last - $first + 1)} {
+    error "pin plan entry '$item' is not a rising run of existing bits"
+  }
+  return $names
+}
+
+# Every port once, on the side that the settings give it
+set edge_sides [dict create left $west_ports right $east_ports top $north_ports bottom $south_ports]
+set edge_ports [dict create]
+set planned [dict create]
+dict for {edge items} $pin_plan {
+  set names {}
+  foreach item $items {
+    foreach name [planned_ports $item $port_groups] {
+      if {[dict exists $planned $name]} {
+        error "port $name stands twice in the pin plan"
+      }
+      set matched 0
+      foreach pattern [dict get $edge_sides $edge] {
+        set matched [expr {$matched || [string match $pattern $name]}]
+      }
+      if {!$matched} {
+        error "port $name is planned on the $edge edge, which its pin side in the settings does not match"
+      }
+      dict set planned $name $edge
+      lappend names $name
+    }
+  }
+  dict set edge_ports $edge $names
+}
+foreach bterm [[block] getBTerms] {
+  if {![dict exists $planned [$bterm getName]]} {
+    error "port [$bterm getName] is not in the pin plan"
+  }
+}
+
+# Pins go at one pitch on the layer's tracks, centred on the stretch less the corner keep-out at each end, or
+# around the clock on the south edge. The pitch is the widest that fits, and place_pin fixes each pin.
+set tech [[ord::get_db] getTech]
+dict for {edge names} $edge_ports {
+  set west_or_east [expr {$edge in {left right}}]
+  set layer_name [expr {$west_or_east ? $pin_layer_horizontal : $pin_layer_vertical}]
+  set layer [$tech findLayer $layer_name]
+  set grid [[block] findTrackGrid $layer]
+  if {$west_or_east} {
+    lassign [$grid getGridPatternY 0] origin tracks step
+    set edge_low $die_y0
+    set edge_high $die_y1
+  } else {
+    lassign [$grid getGridPatternX 0] origin tracks step
+    set edge_low $die_x0
+    set edge_high $die_x1
+  }
+  lassign [dict get $stretches $edge] begin end
+  set low [dbu [expr {max($begin, $edge_low) + $pin_corner_keepout}]]
+  set high [dbu [expr {min($end, $edge_high) - $pin_corner_keepout}]]
+
+  set anchor_index [lsearch -exact $names $pin_anchor_port]
+  if {$anchor_index >= 0} {
+    set anchor [dbu $centre_x]
+  } else {
+    set anchor_index [expr {[llength $names] / 2}]
+    set anchor [expr {($low + $high) / 2}]
+  }
+  set anchor [expr {$origin + round(double($anchor - $origin) / $step) * $step}]
+  set before $anchor_index
+  set after [expr {[llength $names] - 1 - $anchor_index}]
+  set room [expr {max($high - $low, 0)}]
+  if {$before} {
+    set room [expr {min($room, ($anchor - $low) / $before)}]
+  }
+  if {$after} {
+    set room [expr {min($room, ($high - $anchor) / $after)}]
+  }
+  set pitch [expr {($room / $step) * $step}]
+  set least [expr {max($step, [$layer getWidth] + [$layer getSpacing])}]
+  if {$pitch < $least || $anchor < $low || $anchor > $high} {
+    error [format "the %s stretch from %.2f to %.2f um is too short for %d pins at a pitch of %.2f um or more" \
+      $edge [microns $low] [microns $high] [llength $names] [microns $least]]
+  }
+
+  for {set index 0} {$index < [llength $names]} {incr index} {
+    set name [lindex $names $index]
+    set along [expr {$anchor + ($index - $anchor_index) * $pitch}]
+    switch $edge {
+      left {set location [list $die_x0 [microns $along]]}
+      right {set location [list $die_x1 [microns $along]]}
+      top {set location [list [microns $along] $die_y1]}
+      bottom {set location [list [microns $along] $die_y0]}
+    }
+    place_pin -pin_name $name -layer $layer_name -location $location -force_to_die_boundary
+    set bpin [lindex [[[block] findBTerm $name] getBPins] 0]
+    set box [$bpin getBBox]
+    set centre [expr {$west_or_east ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
+    if {$centre != $along || [$bpin getPlacementStatus] ne "FIRM"} {
+      error "pin $name is at [microns $centre] um ([$bpin getPlacementStatus]), not fixed at [microns $along] um as planned"
+    }
+  }
+  report_line $report [format "pins %s: %d on %s, pitch %.2f um (%d tracks), %.2f to %.2f um" $edge [llength $names] \
+    $layer_name [microns $pitch] [expr {$pitch / $step}] [microns [expr {$anchor - $before * $pitch}]] \
+    [microns [expr {$anchor + $after * $pitch}]]]
+}
 
 write_stage 2_floorplan
 
