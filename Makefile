@@ -200,8 +200,17 @@ FORCE:
 floorplan_check: $(BUILD)/6_1_eco.odb
 	$(floorplan_check_run)
 
+# The placed database with two pairs of bus pins swapped, on which the pin order check must fail
+PIN_ORDER_CASE := $(BUILD)/cases/pin_order
+
 floorplan_check_cases: $(BUILD)/4_place.odb
 	$(floorplan_cases_run)
+	@mkdir -p $(dir $(PIN_ORDER_CASE))
+	EDIT_FROM=$< EDIT_TO=$(PIN_ORDER_CASE).def $(LAYOUT_SCRIPT) tests/cases/pin_order_edit.tcl > $(PIN_ORDER_CASE)_edit.log 2>&1
+	if CHECK_DB=$(PIN_ORDER_CASE).def $(LAYOUT_SCRIPT) scripts/check_floorplan.tcl > $(PIN_ORDER_CASE).log 2>&1; then \
+	  echo "pin_order: the check passed"; exit 1; fi
+	$(call expect_lines,$(PIN_ORDER_CASE).log,tests/cases/pin_order.expect)
+	@echo "pin_order: failed as expected"
 
 # CONTINUOUS INTEGRATION
 check:

@@ -164,6 +164,7 @@ if {$intruders > 10} {
 }
 
 # PINS
+set bus_pins [dict create]
 set port_sides [list W $west_ports E $east_ports N $north_ports S $south_ports]
 set top_level [[[[ord::get_db] getTech] findLayer $top_signal_layer] getRoutingLevel]
 foreach bterm [[block] getBTerms] {
@@ -203,6 +204,10 @@ foreach bterm [[block] getBTerms] {
       if {$side ne $expected} {
         miss "port $name is on side '$side', not $expected"
       }
+      if {$side ne "" && [regexp {^(.+)\[([0-9]+)\]$} $name -> bus bit]} {
+        set along [expr {$side in {W E} ? ($y0 + $y1) / 2.0 : ($x0 + $x1) / 2.0}]
+        dict lappend bus_pins "$side $bus" [list $bit $along]
+      }
       if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
         miss "port $name has a pin on [[$box getTechLayer] getName], above $top_signal_layer"
       }
@@ -217,6 +222,31 @@ foreach bterm [[block] getBTerms] {
         }
       }
     }
+  }
+}
+
+# PIN ORDER
+# The bits of every bus rise along their edge: from south to north on the west and east edges, from west to east on
+# the north and south edges.
+dict for {key bits} $bus_pins {
+  lassign $key side bus
+  set axis [expr {$side in {W E} ? "y" : "x"}]
+  set previous {}
+  set inversions 0
+  set first ""
+  foreach bit [lsort -integer -index 0 $bits] {
+    lassign $bit index along
+    if {[llength $previous] && $along <= [lindex $previous 1]} {
+      incr inversions
+      if {$first eq ""} {
+        set first [format "%s\[%d\] at %s %.2f um after %s\[%d\] at %s %.2f um" $bus $index $axis $along \
+          $bus [lindex $previous 0] $axis [lindex $previous 1]]
+      }
+    }
+    set previous $bit
+  }
+  if {$inversions} {
+    miss "bus $bus is out of bit order along the $side edge ($inversions of [expr {[llength $bits] - 1}] steps fall), first $first"
   }
 }
 
