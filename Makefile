@@ -212,6 +212,13 @@ floorplan_check_cases: $(BUILD)/4_place.odb
 	$(call expect_lines,$(PIN_ORDER_CASE).log,tests/cases/pin_order.expect)
 	@echo "pin_order: failed as expected"
 
+# PIN TABLE
+# doc/pin_table.rst, which the integration notes include, is generated here from the floorplan database.
+.PHONY: pin_table
+
+pin_table: $(BUILD)/2_floorplan.odb
+	PIN_TABLE_DB=$< PIN_TABLE_FILE=doc/pin_table.rst $(LAYOUT_SCRIPT) scripts/pin_table.tcl
+
 # CONTINUOUS INTEGRATION
 check:
 	scripts/ci.sh

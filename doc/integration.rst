@@ -41,6 +41,47 @@ are the TopMetal1 stripes described under Power.
 The block is timed with every input driven by ``sg13g2_buf_4`` and every output
 loaded with 20 fF. Each port has a buffer of its own beside its pin.
 
+Pins
+----
+
+The floorplan script fixes every signal pin from a pin plan, so a pin moves
+only when the outline, the macro rows or the port list change, never with the
+logic. On each edge the pins stand at one pitch on the routing tracks of the
+pin layer, centred on the stretch that the SRAM rows leave free, with 20 um kept
+clear at each end of the stretch. On the south edge the pins are spaced around
+``clk`` instead, which stays at the centre of the edge (x 2426.88 um). Later
+stages never place pins again.
+
+=====  ===============================================  ====  ======  ========
+Edge   Order, from the south or west end                Pins  Layer   Pitch
+=====  ===============================================  ====  ======  ========
+West   ``fail_mask[0:63]``, ``fail_valid``,             146   Metal3  5.88 um
+       ``fail_ready``, ``fail_last``, ``fail_beat``,
+       ``fail_row``, ``fail_mask[64:127]``
+East   ``rd_data[0:31]``, ``rd_valid``, ``rd_ready``,   66    Metal3  13.02 um
+       ``rd_data[32:63]``
+North  ``cfg_addr``, ``cfg_wdata``, ``cfg_we``,         81    Metal4  1.92 um
+       ``cfg_req``, ``cfg_clk``, ``cfg_rst_n``,
+       ``cfg_ack``, ``cfg_rdata``
+South  ``scan_in``, ``test_mode``, ``scan_en``,         66    Metal4  2.88 um
+       ``clk``, ``rst_n``, ``scan_out``
+=====  ===============================================  ====  ======  ========
+
+The bits of every bus rise along their edge, from south to north on the west
+and east edges and from west to east on the north and south edges. The fail
+mask therefore stands in column order with bit 0 at the south end, and the
+readout word in bit order. The handshake and framing pins of each stream stand
+in the middle of its data bits, because they enable the whole port register.
+The floorplan check fails when the bits of a bus do not rise along their edge.
+
+The table below gives every pin. Its x and y are the centre of the pin shape
+in um from the lower left corner of the die. Each pin is 0.2 um wide and
+reaches 0.72 um in from the die edge. ``make pin_table`` writes the table from
+the floorplan database, and it depends only on the outline, the macro rows and
+the port list.
+
+.. include:: pin_table.rst
+
 Orientation
 -----------
 
