@@ -42,7 +42,7 @@ proc tree_levels {net} {
       break
     }
     set cell [lindex [get_lib_cells */[[[$driver getInst] getMaster] getName]] 0]
-    if {![get_property $cell is_buffer]} {
+    if {![get_property $cell is_buffer] || [[$driver getInst] isDoNotTouch]} {
       break
     }
     set input ""
@@ -203,4 +203,80 @@ proc retune_sram_taps {clock estimate report} {
     report_line $report [format "%s: clock lead %.3f ns (%s)" [$inst getName] $lead [[$buffer getMaster] getName]]
   }
   return $resized
+}
+
+# CLOCK TREE HOLD
+# Trunk nets and the cells on them are kept from repair, and the cells from the placer, so that the trunk wires
+# stay as the trunk pass drew them. SRAM taps and pad buffers are left free for retune_sram_taps.
+proc is_tap_cell {inst} {
+  return [expr {[string match $::sram_clock_prefix* [$inst getName]] || [string match $::sram_pad_prefix* [$inst getName]]}]
+}
+
+proc hold_clock_tree {report} {
+  set nets 0
+  set cells [dict create]
+  foreach net [long_life::trunk_nets] {
+    set driver [driver_of $net]
+    if {$driver ne "" && [is_tap_cell [$driver getInst]]} {
+      continue
+    }
+    $net setDoNotTouch 1
+    incr nets
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![is_macro $inst] && ![is_tap_cell $inst]} {
+        dict set cells [$inst getName] $inst
+      }
+    }
+  }
+  foreach inst [dict values $cells] {
+    $inst setDoNotTouch 1
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+    }
+  }
+  report_line $report "clock tree held: $nets trunk nets, [dict size $cells] cells"
+}
+
+# Buffers left without loads, such as a leaf buffer whose SRAM moved to a tap, and any buffer that then drives
+# nothing, are removed.
+proc remove_idle_buffers {report} {
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [[block] getInsts] {
+      if {[is_macro $inst] || [[$inst getMaster] getType] ne "CORE"} {
+        continue
+      }
+      set output ""
+      set outputs 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          incr outputs
+          set output [$iterm getNet]
+        }
+      }
+      if {$outputs != 1 || $output eq "NULL" || $output eq ""} {
+        continue
+      }
+      if {[load_count $output] > 0} {
+        continue
+      }
+      set cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
+      if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
+        continue
+      }
+      report_line $report "[$inst getName] drives nothing on [$output getName], removed"
+      $inst setDoNotTouch 0
+      $output setDoNotTouch 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] isDoNotTouch]} {
+          [$iterm getNet] setDoNotTouch 0
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      set removed 1
+    }
+  }
 }

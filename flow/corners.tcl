@@ -24,8 +24,10 @@ proc read_corner_libraries {scenes} {
 }
 
 # Scenes can be added once the database is read.
+set scenes_defined {}
 proc add_scenes {scenes} {
   read_corner_libraries $scenes
+  lappend ::scenes_defined {*}$scenes
   foreach {mode corner} $scenes {
     read_scene_constraints [list $mode $corner]
     define_scene ${mode}_$corner -mode ${mode}_$corner -liberty [corner_liberty $corner]
@@ -53,10 +55,28 @@ proc read_scenes {database scenes} {
 }
 
 # Routed wires are extracted with the kit's rules and reach the timer through a SPEF file.
+# Sign-off times the slow corner with the wire capacitance of the kit's rules raised by their spread and the fast
+# corner with it lowered, so each scene reads a copy with the capacitance unit of its corner.
 proc extract_routes {spef} {
   extract_parasitics -ext_model_file $::extraction_rules
   write_spef $spef
-  read_spef $spef
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  if {![regexp {\*C_UNIT 1 PF} $text]} {
+    error "extract_routes: no capacitance unit of 1 PF in $spef"
+  }
+  set written {}
+  foreach {mode corner} $::scenes_defined {
+    set copy [file rootname $spef]_$corner.spef
+    if {$corner ni $written} {
+      lappend written $corner
+      set file [open $copy w]
+      puts -nonewline $file [regsub {\*C_UNIT 1 PF} $text "*C_UNIT [dict get $::capacitance_spread $corner] PF"]
+      close $file
+    }
+    read_spef -corner ${mode}_$corner $copy
+  }
 }
 
 # Clock arrival at a pin in a scene, midway between the early and the late rising edge, as the sign-off port budgets

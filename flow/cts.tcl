@@ -151,6 +151,7 @@ if {[llength [retune_sram_taps $main_clock -placement $report]]} {
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
 }
+remove_idle_buffers $report
 check_placement -verbose
 global_connect
 write_stage 5_cts

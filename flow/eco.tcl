@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] clock_taps.tcl]
+source [file join $project_dir constraints long_life_layout.tcl]
 
 # Worst and total slack of every repair scene, one line each
 proc report_scene_slack {report prefix} {
@@ -16,37 +17,28 @@ set ::clock_tree_built 1
 set report $report_dir/eco.txt
 file delete $report
 read_scenes $build_dir/6_route.odb $repair_scenes
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers -clock [join [list [lindex $trunk_layers 0] [lindex $trunk_layers end]] -]
 lassign [split $signal_layers -] bottom_layer top_layer
 
-# ROUTED TIMING
-# The routes move the SRAM clock leads by up to a tenth of a nanosecond against the estimates, and setup and hold by
-# some tens of picoseconds.
-extract_routes $build_dir/6_route.spef
-report_scene_slack $report "routed, "
-
-# REPAIR
-# Taps out of the tolerance are sized again and timing is repaired on the extracted wires. Nets on cells that
-# changed or moved, and nets that gained or lost pins, have their wires taken away, and the router joins them again.
-# A second round follows when setup is still short of the flow's margin. Slew and load keep 15% in hand, since
-# sign-off's wire capacitance at slow put eight pins 0.072 ns over the 1.0 ns limit that the flow had met (run 013).
-set eco_limit_margin 15
-for {set round 1} {$round <= 2} {incr round} {
-  set before [dict create]
+# Cells and nets before an edit, and the wires taken from every net whose cells changed or moved or whose pins
+# changed since. Held trunk nets keep theirs.
+proc cell_states {} {
+  set states [dict create]
   foreach inst [[block] getInsts] {
-    dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    dict set states [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
   }
-  set pins_before [dict create]
-  foreach net [[block] getNets] {
-    dict set pins_before [$net getName] [llength [$net getITerms]]
-  }
-  global_route -start_incremental
-  set resized [retune_sram_taps [lindex $scan_domains 0] "" $report]
-  repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
-  repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
-  detailed_placement
+  return $states
+}
 
+proc pin_counts {} {
+  set counts [dict create]
+  foreach net [[block] getNets] {
+    dict set counts [$net getName] [llength [$net getITerms]]
+  }
+  return $counts
+}
+
+proc clear_changed_wires {before pins_before} {
   set touched [dict create]
   foreach inst [[block] getInsts] {
     set name [$inst getName]
@@ -66,13 +58,73 @@ for {set round 1} {$round <= 2} {incr round} {
       dict set touched $name $net
     }
   }
-  foreach net [dict values $touched] {
+  set held 0
+  foreach {name net} $touched {
+    if {[$net isDoNotTouch]} {
+      dict unset touched $name
+      incr held
+      continue
+    }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  return [list [dict size $touched] $held]
+}
+
+# ROUTED TIMING
+# The routes move the SRAM clock leads by up to a tenth of a nanosecond against the estimates, and setup and hold by
+# some tens of picoseconds.
+extract_routes $build_dir/6_route.spef
+report_scene_slack $report "routed, "
+
+# CLOCK TREE HOLD
+# Repair and the placer leave the trunk nets and the cells on them as they are (trunk pass, global route stage).
+hold_clock_tree $report
+
+# SRAM CLOCK TAPS
+# Taps out of the tolerance are sized again first. The nets at the changed taps, trunk nets among them, are routed
+# before any signal is repaired, on the trunk layers where the trunk rule holds.
+set before [cell_states]
+set pins_before [pin_counts]
+global_route -start_incremental
+set resized [retune_sram_taps [lindex $scan_domains 0] "" $report]
+remove_idle_buffers $report
+detailed_placement
+lassign [clear_changed_wires $before $pins_before] cleared held
+foreach buffer $resized {
+  set net [[$buffer findITerm A] getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+global_route -end_incremental
+if {[llength $resized] || $cleared} {
+  detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+  report_line $report "SRAM clock taps: [llength $resized] sized again, $cleared nets routed again, $held held nets kept"
+  report_line $report "router violations after the taps: [detailed_route_num_drvs]"
+  extract_routes $build_dir/6_1_eco.spef
+  report_scene_slack $report "taps, "
+}
+
+# REPAIR
+# Timing is repaired on the extracted wires. Nets on cells that changed or moved, and nets that gained or lost pins,
+# have their wires taken away, and the router joins them again. A second round follows when setup is still short of
+# the flow's margin. Slew and load keep 15% in hand, since sign-off's wire capacitance at slow put eight pins 0.072 ns
+# over the 1.0 ns limit that the flow had met (run 013).
+set eco_limit_margin 15
+for {set round 1} {$round <= 2} {incr round} {
+  set before [cell_states]
+  set pins_before [pin_counts]
+  global_route -start_incremental
+  repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
+  repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  lassign [clear_changed_wires $before $pins_before] cleared held
   global_route -end_incremental
-  report_line $report "ECO round $round: [llength $resized] SRAM clock taps sized again, [dict size $touched] nets routed again"
+  report_line $report "ECO round $round: $cleared nets routed again, $held held nets kept"
   detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
   report_line $report "router violations after ECO round $round: [detailed_route_num_drvs]"
 
@@ -84,10 +136,15 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 
 # ROUTED REPAIR OF THE TOOL
-# Sign-off's slow corner takes the maximum wire capacitance, which put the lane paths 0.085 ns behind the flow's
-# nominal extraction (run 012) and a long path from the extractor into lane 1 0.156 ns (run 015). A routed repair
-# that the build names in a hook aims 0.2 ns beyond the margin.
-set eco_signoff_margin [expr {$setup_margin + 0.2}]
+# The routed repair that the build names in a hook extracts the wires itself with the nominal rules. It aims at the
+# margin plus the setup that sign-off's capacitance spread takes from the worst path at slow, measured on these wires.
+read_spef $build_dir/6_1_eco.spef
+set nominal_slack [sta::worst_slack -max -scene func_slow]
+extract_routes $build_dir/6_1_eco.spef
+set spread_loss [expr {max(0.0, $nominal_slack - [sta::worst_slack -max -scene func_slow])}]
+set eco_signoff_margin [expr {$setup_margin + $spread_loss}]
+report_line $report [format "func_slow: worst setup slack %.3f ns at the nominal capacitance, the spread takes %.3f ns" \
+  $nominal_slack $spread_loss]
 if {[info exists ::env(FLOW_ECO_HOOK)] && $::env(FLOW_ECO_HOOK) ne ""} {
   source $::env(FLOW_ECO_HOOK)
   extract_routes $build_dir/6_1_eco.spef

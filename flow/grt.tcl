@@ -52,7 +52,9 @@ proc report_slack {label} {
 report_slack "global route"
 
 # REPAIR ON GLOBAL ROUTES
-# Detours and the real layers put setup behind the placement's estimate in the lanes.
+# Detours and the real layers put setup behind the placement's estimate in the lanes. The routed trunks and the
+# cells on them are held, since a moved or resized cell would have its trunk routed again among the signals.
+hold_clock_tree $report
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_last_gasp -setup_margin $setup_margin

@@ -200,6 +200,9 @@ foreach master $sram_masters {
 set mode_sdc [dict create func $sdc_file shift $project_dir/constraints/fbe_shift.sdc]
 set repair_scenes {func slow func fast shift slow shift fast}
 
+# Spread of the kit's wire capacitance about its nominal extraction rules, as sign-off applies it to routed wires
+set capacitance_spread {slow 1.12 typical 1.0 fast 0.88}
+
 # CLOCK TREE
 set cts_cluster_size 8
 set clock_root_buffer sg13g2_buf_8
