@@ -65,6 +65,8 @@ set off_layer {}
 set narrow {}
 set trunk_length 0
 set stub_length 0
+set off_length 0
+set narrow_length 0
 foreach net $trunks {
   set name [$net getName]
   if {[$net getNonDefaultRule] eq "NULL"} {
@@ -93,11 +95,13 @@ foreach net $trunks {
       }
       set trunk_length [expr {$trunk_length + $length}]
       if {$width < [dict get $least_width $layer]} {
+        set narrow_length [expr {$narrow_length + $length}]
         lappend narrow [format "%s: %.2f um of %s at %.2f um width" $name [microns $length] $layer [microns $width]]
       }
     } elseif {$near_pin} {
       set stub_length [expr {$stub_length + $length}]
     } else {
+      set off_length [expr {$off_length + $length}]
       lappend off_layer [format "%s: %.2f um of %s at (%.1f, %.1f)" $name [microns $length] $layer \
         [microns [$shape xMin]] [microns [$shape yMin]]]
     }
@@ -105,6 +109,15 @@ foreach net $trunks {
 }
 puts [format "trunk wire on %s: %.0f um; ways into pins below them: %.0f um" [join $trunk_layers " and "] \
   [microns $trunk_length] [microns $stub_length]]
+puts [format "off-layer trunk wire: %d pieces, %.1f um; narrow trunk wire: %d pieces, %.1f um" [llength $off_layer] \
+  [microns $off_length] [llength $narrow] [microns $narrow_length]]
+
+# Every item, so that runs compare
+foreach {list label} [list $unrouted unrouted $unruled unruled $off_layer off-layer $narrow narrow] {
+  foreach item $list {
+    puts "$label: $item"
+  }
+}
 
 # VERDICT
 foreach {list text} [list \
@@ -114,9 +127,6 @@ foreach {list text} [list \
   $narrow "trunk wires on [join $trunk_layers { and }] are under double width"] {
   if {[llength $list]} {
     miss "[llength $list] $text, first [lindex $list 0]"
-    foreach item [lrange $list 1 4] {
-      puts "  also $item"
-    }
   }
 }
 if {[llength $misses]} {

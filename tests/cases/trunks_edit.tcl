@@ -23,7 +23,8 @@ puts "removed the wire of [$unrouted getName]"
 $unruled setNonDefaultRule NULL
 puts "removed the trunk rule of [$unruled getName]"
 
-# Trunk nets rerouted as one straight wire from the driver to a load, on Metal3 and at single width on Metal5
+# Trunk nets rerouted as one straight wire 20 um beside the driver's row, out of reach of their pins, on Metal3
+# and at single width on Metal5
 proc reroute {net layer} {
   foreach iterm [$net getITerms] {
     lassign [$iterm getAvgXY] found x y
@@ -38,8 +39,9 @@ proc reroute {net layer} {
   set encoder [odb::dbWireEncoder]
   $encoder begin [odb::dbWire_create $net]
   $encoder newPath [[[ord::get_db] getTech] findLayer $layer] ROUTED
-  $encoder addPoint [lindex $from 0] [lindex $from 1]
-  $encoder addPoint [lindex $to 0] [lindex $from 1]
+  set offset [expr {20 * [[block] getDbUnitsPerMicron]}]
+  $encoder addPoint [lindex $from 0] [expr {[lindex $from 1] + $offset}]
+  $encoder addPoint [lindex $to 0] [expr {[lindex $from 1] + $offset}]
   $encoder end
   puts "rerouted [$net getName] on $layer"
 }
