@@ -345,8 +345,11 @@ Resets
 ``rst_n`` alone
    The core is reset. Every row becomes empty, the counters clear and any
    readout in progress is lost, with ``rd_valid`` low from the assertion.
-   ``fail_ready`` stays low until the sweep after the release has ended, which
-   takes about 260 cycles. ``rst_n`` also resets the register port's
+   ``fail_ready`` stays low until the sweep after the release has ended. It
+   rises with the 259th rising edge of ``clk`` after the release, where edge 1
+   is the first edge that samples ``rst_n`` high, so the first beat is taken
+   at edge 260 at the earliest. A release too close to an edge can add one
+   cycle in the synchronizer. ``rst_n`` also resets the register port's
    handshake, so ``cfg_ack`` goes low at once. A register access that arrives,
    or is in flight, while ``rst_n`` is asserted is performed after the release:
    ``cfg_ack`` stays low until then. An access that was already acknowledged when

@@ -39,6 +39,7 @@ module fbe_tb;
 
   localparam int ACK_LIMIT = 6000;         // cfg_clk cycles
   localparam int POLL_LIMIT = 1500;
+  localparam int READY_EDGE = 259;         // edge after the rst_n release at which fail_ready rises
 
   // PORTS
   logic clk;
@@ -138,6 +139,29 @@ module fbe_tb;
     if (seen != expected)
       fail($sformatf("%s: expected %0d (0x%0h), seen %0d (0x%0h)", what, expected, expected, seen, seen));
   endfunction
+
+  // READY AFTER THE RST_N RELEASE
+  // Edge 1 is the first rising edge of clk that sees rst_n high. A monitor at
+  // edge n sees the value that edge n - 1 gave fail_ready.
+  int release_edges;
+
+  initial release_edges = -1;
+
+  always @(negedge rst_n)
+    release_edges = -1;
+
+  always @(posedge rst_n)
+    release_edges = 0;
+
+  always @(posedge clk) begin
+    if (release_edges >= 0 && rst_n) begin
+      release_edges++;
+      if (fail_ready) begin
+        check_equal("clk edge after the rst_n release at which fail_ready rose", release_edges - 1, READY_EDGE);
+        release_edges = -1;
+      end
+    end
+  end
 
   // RANDOM NUMBERS
   function automatic int unsigned next_random(ref int unsigned state);
