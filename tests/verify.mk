@@ -3,7 +3,7 @@ VERIFY_THREADS ?= 4
 VERIFY_GOAL := $(.DEFAULT_GOAL)
 
 .PHONY: scan_sim scan_sim_cases reset_sim reset_sim_cases current_check current_check_cases equiv equiv_cases \
-  verify_cases
+  lane_sim lane_sim_cases verify_cases
 
 include tools/verify.mk
 
@@ -24,6 +24,15 @@ define expect_lines
 	@cat $(2) | while IFS= read -r line; do \
 	  grep -F -q -- "$$line" $(1) || { echo "missing in $(1): $$line"; exit 1; }; \
 	done
+endef
+
+# $(call patched_rtl,DIR,PATCH,FILE_LIST) copies the RTL into DIR, applies PATCH and writes DIR/rtl.f from FILE_LIST.
+define patched_rtl
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r rtl $(1)/
+	patch -s -p1 -d $(1) < $(2)
+	sed 's|^rtl/|$(1)/rtl/|' $(3) > $(1)/rtl.f
 endef
 
 # PLACED NETLIST
@@ -73,15 +82,35 @@ reset_sim: $(VERIFY_BUILD)/reset/rtl.f $(RESET_NETLISTS)
 
 # A copy of the RTL with the reset of rd_valid removed
 reset_sim_cases: $(VERIFY_BUILD)/reset/rtl.f
-	rm -rf $(VERIFY_BUILD)/reset_lost
-	mkdir -p $(VERIFY_BUILD)/reset_lost
-	cp -r rtl $(VERIFY_BUILD)/reset_lost/
-	patch -s -p1 -d $(VERIFY_BUILD)/reset_lost < tests/cases/reset_lost.patch
-	sed 's|^rtl/|$(VERIFY_BUILD)/reset_lost/rtl/|' $< > $(VERIFY_BUILD)/reset_lost/rtl.f
+	$(call patched_rtl,$(VERIFY_BUILD)/reset_lost,tests/cases/reset_lost.patch,$<)
 	if $(call verify_sim,$(VERIFY_BUILD)/reset_lost/rtl.f,reset_tb,1,) > $(VERIFY_BUILD)/reset_lost/run.log 2>&1; then \
 	  echo "reset_lost: the simulation passed without the reset"; exit 1; fi
 	$(call expect_lines,$(VERIFY_BUILD)/reset_lost/run.log,tests/cases/reset_lost.expect)
 	@echo "reset_lost: failed as expected"
+
+# LANE TESTBENCH
+# The testbench ends with $fatal when a case fails, and its last line counts the cases.
+$(VERIFY_BUILD)/lane/rtl.f: design.json
+	@mkdir -p $(dir $@)
+	printf '%s\n' $(VERIFY_RTL) tests/scan/sg13g2_slgcp_1.v tests/unit/fbe_lane_tb.sv > $@
+
+# $(call lane_steps,FILE_LIST,LOG)
+define lane_steps
+	status=0; $(call verify_sim,$(1),fbe_lane_tb,1,) > $(2) 2>&1 || status=$$?; \
+	grep -E '^(CASE|lane:)' $(2) || true; \
+	[ $$status -eq 0 ] && grep -q '^lane: [1-9][0-9]* passed, 0 failed$$' $(2)
+endef
+
+lane_sim: $(VERIFY_BUILD)/lane/rtl.f
+	$(call lane_steps,$<,$(VERIFY_BUILD)/lane/rtl.log)
+
+# A copy of the RTL in which a new run no longer joins a stored run that starts just above its end
+lane_sim_cases: $(VERIFY_BUILD)/lane/rtl.f
+	$(call patched_rtl,$(VERIFY_BUILD)/lane_apart,tests/cases/lane_adjacent_apart.patch,$<)
+	if ( $(call lane_steps,$(VERIFY_BUILD)/lane_apart/rtl.f,$(VERIFY_BUILD)/lane_apart/run.log) ) > /dev/null 2>&1; then \
+	  echo "lane_adjacent_apart: the lane testbench passed"; exit 1; fi
+	$(call expect_lines,$(VERIFY_BUILD)/lane_apart/run.log,tests/cases/lane_adjacent_apart.expect)
+	@echo "lane_adjacent_apart: failed as expected"
 
 # CURRENT DENSITY
 # Sign-off's IR check leaves one NET.current.csv for each supply in its ir folder.
@@ -136,6 +165,6 @@ equiv_cases: $(BUILD)/synth.v
 	if [ $$status -ne 1 ]; then echo "equiv_swapped: exit $$status, expected 1"; exit 1; fi
 	@echo "equiv_swapped: found unequal as expected"
 
-verify_cases: scan_sim_cases reset_sim_cases current_check_cases equiv_cases
+verify_cases: scan_sim_cases reset_sim_cases lane_sim_cases current_check_cases equiv_cases
 
 .DEFAULT_GOAL := $(VERIFY_GOAL)
