@@ -1,7 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] clock_taps.tcl]
-source [file join [file dirname [info script]] clock_plan.tcl]
 
 read_scenes $build_dir/4_place.odb $repair_scenes
 set report $report_dir/cts.txt
@@ -13,40 +12,9 @@ foreach {layer adjustment} $layer_adjustments {
 }
 estimate_parasitics -placement
 
-# CLOCK GATES AND SPINE
-set main_clock [lindex $scan_domains 0]
-clone_clock_gates $report
-set tap_nets [build_clock_spine $main_clock $report]
-foreach inst [[block] getInsts] {
-  if {[string match ${main_clock}_spine_* [$inst getName]]} {
-    set_dont_touch [get_nets [[[$inst findITerm X] getNet] getName]]
-  }
-  if {[string match ${main_clock}_spine_* [$inst getName]] || [string match ${main_clock}_tap_* [$inst getName]]} {
-    set_dont_touch [get_cells [$inst getName]]
-  }
-}
-detailed_placement
-estimate_parasitics -placement
-
 # CLOCK TREES
-# The trunk rule goes on before routing, once every repair that may add clock buffers is done. The main clock's
-# trees grow from its taps, the other clocks' from their ports.
-set tree_nets {}
-foreach inst [[block] getInsts] {
-  if {[[$inst getMaster] getName] eq $clock_gate_cell} {
-    lappend tree_nets [[[$inst findITerm $clock_gate_output] getNet] getName]
-  }
-}
-lappend tree_nets {*}$tap_nets
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    set net [[[block] findBTerm [get_full_name $source]] getNet]
-    if {[get_full_name $source] ne $main_clock} {
-      lappend tree_nets [$net getName]
-    }
-  }
-}
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -apply_ndr none -clk_nets $tree_nets
+# The trunk rule goes on before routing, once every repair that may add clock buffers is done.
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -apply_ndr none
 
 # A clock whose port still drives registers directly got no tree, which sign-off refuses.
 foreach clock [all_clocks] {
@@ -74,6 +42,7 @@ estimate_parasitics -placement
 # Each SRAM gets one buffer for its clock pins. Tap levels are tried from the SRAM's own net upwards until the lead
 # is within the tolerance, else the nearest lead is kept. A level with room for no more loads is passed over.
 set db [ord::get_db]
+set main_clock [lindex $scan_domains 0]
 set mean [mean_register_arrival $main_clock func_slow]
 report_line $report [format "%s: mean register arrival %.3f ns at the slow corner" $main_clock $mean]
 set tap_count 0

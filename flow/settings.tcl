@@ -207,21 +207,6 @@ set capacitance_spread {slow 1.12 typical 1.0 fast 0.88}
 set cts_cluster_size 8
 set clock_root_buffer sg13g2_buf_8
 
-# Clock gates are copied until each drives one cluster of registers.
-set clock_gate_cell sg13g2_slgcp_1
-set clock_gate_output GCLK
-set clock_gate_cluster_loads 1000000
-set clock_gate_cluster_span 1000000.0
-
-# The spine of the main clock: a root buffer this far inside the south edge at the clock pin, a buffer at the middle
-# of the band, three binary levels along the band to eight columns, and two taps a column. The two upper levels carry
-# the longest wires (1,200 um and 600 um of double-width Metal5) and take the strongest buffer.
-set clock_spine_root sg13g2_buf_16
-set clock_spine_buffer sg13g2_buf_8
-set clock_spine_levels 3
-set clock_spine_pin_inset 10.0
-set clock_spine_search_step 5.0
-
 # The SRAM read paths are the longest of the block, so each SRAM's clock pins hang on a buffer of their own, fed from
 # the tree level that lets them lead the mean register arrival by 0.3 to 0.4 ns at the slow corner. The lead aims low
 # in that range, because the skew limit takes in the SRAM pins too. The search takes the first tap within the
