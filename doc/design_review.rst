@@ -33,9 +33,10 @@ DR-9   medium    Pool exhaustion marks rows as full-row fails,   Own entry code,
                  which repair analysis takes for failing rows    incomplete rows
 DR-10  medium    Whole-row bursts with two lanes cannot take a   At least three lanes; the workload makes a      ``workload`` with its second pass
                  beat a cycle, and a first pass never loads      second pass over the same rows
-DR-11  medium    The eight-cycle bound holds only to a run       Bound stated to the merge port for an empty or  Front-end unit test latency count;
-                 queue; an eight-node row needs 22 cycles        loaded list; the latency against list length    open point in the README
-                                                                 is stated in the interface note
+DR-11  medium    The eight-cycle bound holds only to a run       Bound read as the pipeline from the port to     Latency probe in every bench run
+                 queue; an eight-node row needs 22 cycles        the merge port, for an empty or loaded list,    (``make latency_sim``, in CI), at most
+                                                                 since a load takes two cycles a node; stated    7 cycles in run 017; front-end unit
+                                                                 in the specification, section Latency           test latency count
 DR-12  medium    The lane estimate is below its structural       Lane planned at 22,000 cells and the lane       First synthesis (``runs/001_four_lanes.rst``)
                  floor                                           count set from the first synthesis
 DR-13  medium    Two-port read at slow needs 6.60 of 6.666 ns    Capture registers at the pin edge and SRAM      SRAM clock taps in the tree stage and

@@ -268,6 +268,35 @@ hands the burst to a lane with a free buffer set. The lane starts loading the
 stored list at once, so the load overlaps the beat's trip through the buffer
 and the extractor.
 
+Latency
+-------
+
+The requirements bound the time from the input port to the lane's buffer at
+eight cycles without contention, and also state that a list walk issues a bank
+read every two cycles. Loading a stored list of eight nodes therefore takes at
+least 16 cycles, so the bound cannot include the load. We read it as a bound on
+the pipeline from the input port to the lane: a beat's runs reach the merge
+port of its lane at most eight cycles after the beat is taken at
+``fail_ready``, whether the row's list is empty or already loaded past the
+beat's window. A list of N nodes takes 2N + 1 cycles to load from the lane's
+start, and a step that needs a part not yet loaded waits at the merge port.
+
+A beat crosses without contention when all of these hold:
+
+* it finds no older beat in the elastic buffer or its read path, and no
+  closing beat is inserted ahead of it, so it leaves the port register for the
+  bypass register in the cycle after it is taken
+* its burst is looked up as soon as its row reaches the directory and gets a
+  lane at once (the row is not held, a lane has a free buffer set and the
+  extractor's assignment queue has room)
+* its lane takes every step of it and of the beats ahead when offered
+* neither it nor a beat ahead of it has more than four runs
+
+The wait of a burst's first beat for the directory's own lookup is part of the
+path and counts. The latency probe of the top-level testbench
+(``make latency_sim``) checks every such beat in every testbench run. The
+largest figure was 7 cycles in run 017, in the workload run as in every other.
+
 Merge lane
 ----------
 

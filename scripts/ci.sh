@@ -58,8 +58,9 @@ gate_case() {
 # FUNCTION
 step function signoff run signoff/fbe.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
 
-# LANE TESTBENCH
+# LANE TESTBENCH AND LATENCY PROBE
 step lane make lane_sim
+step latency make latency_sim
 
 # FLOW AT FULL SIZE
 step flow make eco LAYOUT_THREADS="$threads" SYNTH_THREADS=4

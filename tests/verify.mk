@@ -3,7 +3,7 @@ VERIFY_THREADS ?= 4
 VERIFY_GOAL := $(.DEFAULT_GOAL)
 
 .PHONY: scan_sim scan_sim_cases reset_sim reset_sim_cases current_check current_check_cases equiv equiv_cases \
-  lane_sim lane_sim_cases verify_cases
+  lane_sim lane_sim_cases latency_sim latency_sim_cases verify_cases
 
 include tools/verify.mk
 
@@ -18,6 +18,7 @@ VERIFY_SRAM_MODELS = $(foreach macro,$(VERIFY_MACROS),$(VERIFY_KIT)/sg13g2_sram/
   $(VERIFY_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 VERIFY_TECH_LEF = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 VERIFY_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+VERIFY_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
 # $(call expect_lines,LOG,EXPECT...) fails unless LOG holds every line of the expect files.
 define expect_lines
@@ -112,6 +113,41 @@ lane_sim_cases: $(VERIFY_BUILD)/lane/rtl.f
 	$(call expect_lines,$(VERIFY_BUILD)/lane_apart/run.log,tests/cases/lane_adjacent_apart.expect)
 	@echo "lane_adjacent_apart: failed as expected"
 
+# LATENCY PROBE
+# The top-level testbench with tb/fbe_latency_probe.sv bound into it, once for each run of design.json. Every run
+# must end with BENCH PASS and LATENCY PASS.
+$(VERIFY_BUILD)/latency/rtl.f: design.json
+	@mkdir -p $(dir $@)
+	printf '%s\n' $(VERIFY_RTL) $(VERIFY_SRAM_MODELS) $(VERIFY_BENCH) tb/fbe_latency_probe.sv > $@
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	  > $(VERIFY_BUILD)/latency/runs.txt
+
+# $(call latency_steps,FILE_LIST,DIR,RUN) runs one bench run and keeps its log as DIR/NAME.log.
+define latency_steps
+	log=$(2)/$$(echo "$(3)" | tr -d '+' | tr ' =' '__').log; status=0; \
+	$(call verify_sim,$(1),fbe_tb,1,$(3)) > $$log 2>&1 || status=$$?; \
+	{ grep -q '^BENCH PASS' $$log && grep -q '^LATENCY PASS' $$log; } || status=1; \
+	printf '%-22s %s, %s\n' "$(3)" "$$(grep -m 1 '^FIGURE latency_cycles' $$log || echo 'no figure')" \
+	  "$$(grep -E '^(BENCH PASS|BENCH FAIL:|LATENCY PASS|LATENCY FAIL)' $$log | tr '\n' ' ')"; \
+	exit $$status
+endef
+
+latency_sim: $(VERIFY_BUILD)/latency/rtl.f
+	failed=0; \
+	while IFS= read -r run; do \
+	  ( $(call latency_steps,$<,$(VERIFY_BUILD)/latency,$$run) ) || failed=$$((failed + 1)); \
+	done < $(VERIFY_BUILD)/latency/runs.txt; \
+	echo "latency: $$failed runs failed"; \
+	[ $$failed -eq 0 ]
+
+# A copy of the RTL in which the input's output register holds each beat for two more cycles
+latency_sim_cases: $(VERIFY_BUILD)/latency/rtl.f
+	$(call patched_rtl,$(VERIFY_BUILD)/latency_slow,tests/cases/latency_slow_output.patch,$<)
+	if ( $(call latency_steps,$(VERIFY_BUILD)/latency_slow/rtl.f,$(VERIFY_BUILD)/latency_slow,+test=workload) ); then \
+	  echo "latency_slow_output: the probe passed"; exit 1; fi
+	$(call expect_lines,$(VERIFY_BUILD)/latency_slow/test_workload.log,tests/cases/latency_slow_output.expect)
+	@echo "latency_slow_output: failed as expected"
+
 # CURRENT DENSITY
 # Sign-off's IR check leaves one NET.current.csv for each supply in its ir folder.
 CURRENT_DIR ?= build/signoff/fbe/ir
@@ -165,6 +201,6 @@ equiv_cases: $(BUILD)/synth.v
 	if [ $$status -ne 1 ]; then echo "equiv_swapped: exit $$status, expected 1"; exit 1; fi
 	@echo "equiv_swapped: found unequal as expected"
 
-verify_cases: scan_sim_cases reset_sim_cases lane_sim_cases current_check_cases equiv_cases
+verify_cases: scan_sim_cases reset_sim_cases lane_sim_cases latency_sim_cases current_check_cases equiv_cases
 
 .DEFAULT_GOAL := $(VERIFY_GOAL)
