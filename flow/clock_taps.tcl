@@ -207,7 +207,8 @@ proc retune_sram_taps {clock estimate report} {
 
 # CLOCK TREE HOLD
 # Trunk nets and the cells on them are kept from repair, and the cells from the placer, so that the trunk wires
-# stay as the trunk pass drew them. SRAM taps and pad buffers are left free for retune_sram_taps.
+# stay as the trunk pass drew them. SRAM taps and pad buffers are left free for retune_sram_taps. The trunk nets are
+# those that the trunk pass gave the trunk rule, since the walk from the clock ports needs a single corner loaded.
 proc is_tap_cell {inst} {
   return [expr {[string match $::sram_clock_prefix* [$inst getName]] || [string match $::sram_pad_prefix* [$inst getName]]}]
 }
@@ -215,7 +216,10 @@ proc is_tap_cell {inst} {
 proc hold_clock_tree {report} {
   set nets 0
   set cells [dict create]
-  foreach net [long_life::trunk_nets] {
+  foreach net [[block] getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+      continue
+    }
     set driver [driver_of $net]
     if {$driver ne "" && [is_tap_cell [$driver getInst]]} {
       continue
