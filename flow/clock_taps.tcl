@@ -284,3 +284,39 @@ proc remove_idle_buffers {report} {
     }
   }
 }
+
+# CLOCK GATES AT THEIR REGISTERS
+# The placer puts a lane's clock gates together beside the logic that drives their enables, up to several hundred
+# microns from their registers, and the gated trees' trunks then crowd out of Metal4 and Metal5 round them. Each gate
+# moves to the centre of the clock pins that it drives, and the placer makes room.
+proc place_clock_gates {report} {
+  set moved 0
+  set distance 0.0
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::clock_gate_cell} {
+      continue
+    }
+    set x 0.0
+    set y 0.0
+    set loads 0
+    foreach iterm [[[$inst findITerm $::clock_gate_output] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [pin_centre $iterm] load_x load_y
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+        incr loads
+      }
+    }
+    if {!$loads} {
+      continue
+    }
+    lassign [$inst getLocation] old_x old_y
+    set x [expr {round($x / $loads)}]
+    set y [expr {round($y / $loads)}]
+    set distance [expr {$distance + [microns [expr {abs($x - $old_x) + abs($y - $old_y)}]]}]
+    $inst setLocation $x $y
+    incr moved
+  }
+  report_line $report [format "clock gates: %d moved to the centre of their registers, %.0f um on average" $moved \
+    [expr {$moved ? $distance / $moved : 0.0}]]
+}

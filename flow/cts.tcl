@@ -12,6 +12,11 @@ foreach {layer adjustment} $layer_adjustments {
 }
 estimate_parasitics -placement
 
+# CLOCK GATES
+place_clock_gates $report
+detailed_placement
+estimate_parasitics -placement
+
 # CLOCK TREES
 # The trunk rule goes on before routing, once every repair that may add clock buffers is done.
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -apply_ndr none

@@ -206,6 +206,8 @@ set capacitance_spread {slow 1.12 typical 1.0 fast 0.88}
 # CLOCK TREE
 set cts_cluster_size 8
 set clock_root_buffer sg13g2_buf_8
+set clock_gate_cell sg13g2_slgcp_1
+set clock_gate_output GCLK
 
 # The SRAM read paths are the longest of the block, so each SRAM's clock pins hang on a buffer of their own, fed from
 # the tree level that lets them lead the mean register arrival by 0.3 to 0.4 ns at the slow corner. The lead aims low
