@@ -20,23 +20,22 @@ edges, and holds the 15 SRAM macros and about 140,000 cells (Tamandua-FBE
 specification, section Size). Pins stand on the die edge in the stretches that
 the SRAM rows leave free.
 
-=====  ============================================================  ====  ======  ================
-Edge   Ports                                                         Pins  Layer   Stretch, run 016
-=====  ============================================================  ====  ======  ================
-West   ``fail_valid``, ``fail_mask[127:0]``, ``fail_row[9:0]``,      146   Metal3  y 175 to 997 um
+=====  ============================================================  ====  ======  ===================
+Edge   Ports                                                         Pins  Layer   Pins span
+=====  ============================================================  ====  ======  ===================
+West   ``fail_valid``, ``fail_mask[127:0]``, ``fail_row[9:0]``,      146   Metal3  y 177.66 to 1030.26
        ``fail_beat[4:0]``, ``fail_last``, ``fail_ready``
-East   ``rd_valid``, ``rd_data[63:0]``, ``rd_ready``                 66    Metal3  y 363 to 639 um
-North  ``cfg_clk``, ``cfg_rst_n``, ``cfg_req``, ``cfg_we``,          81    Metal4  x 487 to 686 um
+East   ``rd_valid``, ``rd_data[63:0]``, ``rd_ready``                 66    Metal3  y 177.24 to 1023.54
+North  ``cfg_clk``, ``cfg_rst_n``, ``cfg_req``, ``cfg_we``,          81    Metal4  x 509.76 to 663.36
        ``cfg_addr[11:0]``, ``cfg_wdata[31:0]``, ``cfg_ack``,
        ``cfg_rdata[31:0]``
-South  ``clk``, ``rst_n``, ``test_mode``, ``scan_en``,               66    Metal4  x 2308 to 2545 um
+South  ``clk``, ``rst_n``, ``test_mode``, ``scan_en``,               66    Metal4  x 2331.84 to 2519.04
        ``scan_in[30:0]``, ``scan_out[30:0]``
-=====  ============================================================  ====  ======  ================
+=====  ============================================================  ====  ======  ===================
 
-``clk`` is fixed at the centre of the south edge (x 2426.9 um). The pin placer
-chooses the order of the other pins within their stretch in each run, so the
-chip takes pin positions from the LEF abstract of the released run. VDD and VSS
-are the TopMetal1 stripes described under Power.
+``clk`` is fixed at the centre of the south edge (x 2426.88 um), and every
+other pin at the place that the pin plan gives it (see Pins). VDD and VSS are
+the TopMetal1 stripes described under Power.
 
 The block is timed with every input driven by ``sg13g2_buf_4`` and every output
 loaded with 20 fF. Each port has a buffer of its own beside its pin.

@@ -440,6 +440,46 @@ library's fanout limit. Insertion delay is at most 3.0 ns and skew at most
 0.6 ns at every corner, SRAM clock pins included. ``cfg_clk`` gets the same
 rules on its small tree.
 
+Clock structure
+~~~~~~~~~~~~~~~
+
+The tree of ``clk`` is built from its pin by the tree builder, in clusters of
+at most eight sinks. Before the tree is built, each clock gate is placed at the
+centre of the clock pins that it drives. The placer puts a lane's gates
+together beside their enable logic, a mean 359 um from their registers, and
+the first nets of the gated trees then crowded the trunk layers round them
+(run 017). At its registers a gate's tree starts where its loads are.
+
+After the tree, every trunk net takes the trunk rule and is routed in detail
+on Metal4 and Metal5 before the signals are routed. From then on the trunk
+nets and the cells on them are held: repair on global routes and the ECO
+neither resize nor move them, and their wires are not taken up. The SRAM clock
+taps (DR-13) are the one exception. The ECO sizes them in a pass of its own,
+and the nets at a changed tap are routed again under the trunk rule before any
+signal is repaired.
+
+The figures below derive the limits for three lanes (19,136 clock sinks, 20 of
+them SRAM clock pins). Eight sinks a cluster need 2,392 leaf buffers, and a
+fanout of eight between levels gives four levels above them for the count
+alone. The tree spans the band's 4,835 um, and a buffer drives at most about
+600 um of double-width trunk within the 0.5 ns clock slew limit at slow, so the
+builder adds levels where the span needs them: nine buffer levels from the pin
+to a lane register, one of them the clock gate on a gated register. At about
+0.22 ns a level at slow this gives an insertion delay of about 2.0 ns, under
+the 3.0 ns limit, and about 1.3 ns at typical and 0.85 ns at fast.
+
+Skew is measured from the earliest sink, which is an SRAM clock pin by design:
+the taps let the SRAM clock pins lead the mean register arrival by 0.30 to
+0.36 ns (DR-13), and the latest register arrives up to about 0.2 ns after the
+mean. The sum, about 0.55 ns at slow, is under the 0.6 ns limit, and the
+typical and fast corners scale it by about 0.6 and 0.4. The release 1.0 tree
+measured 2.05 ns and 0.54 ns at slow (run 016). The tree check measures both
+at every corner on the routed database, and the trunk check measures the
+layers and widths of every trunk net.
+
+Clock gates
+~~~~~~~~~~~
+
 Clock gates (``fbe_clock_gate``) stop each lane buffer set and the readout
 buffer when they are idle. Their test enable is ``scan_en``, so every register
 shifts in scan mode. The hold, touch and union registers of the merge unit
