@@ -35,7 +35,7 @@ DR-10  medium    Whole-row bursts with two lanes cannot take a   At least three 
                  beat a cycle, and a first pass never loads      second pass over the same rows
 DR-11  medium    The eight-cycle bound holds only to a run       Bound read as the pipeline from the port to     Latency probe in every bench run
                  queue; an eight-node row needs 22 cycles        the merge port, for an empty or loaded list,    (``make latency_sim``, in CI), at most
-                                                                 since a load takes two cycles a node; stated    7 cycles in run 017; front-end unit
+                                                                 since a load takes two cycles a node; stated    7 cycles in run 018; front-end unit
                                                                  in the specification, section Latency           test latency count
 DR-12  medium    The lane estimate is below its structural       Lane planned at 22,000 cells and the lane       First synthesis (``runs/001_four_lanes.rst``)
                  floor                                           count set from the first synthesis

@@ -295,7 +295,7 @@ A beat crosses without contention when all of these hold:
 The wait of a burst's first beat for the directory's own lookup is part of the
 path and counts. The latency probe of the top-level testbench
 (``make latency_sim``) checks every such beat in every testbench run. The
-largest figure was 7 cycles in run 017, in the workload run as in every other.
+largest figure was 7 cycles in run 018, in the workload run as in every other.
 
 Merge lane
 ----------

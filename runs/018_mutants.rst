@@ -1,4 +1,4 @@
-017: surviving mutants, the lane testbench in CI and the latency probe
+018: surviving mutants, the lane testbench in CI and the latency probe
 ======================================================================
 
 Five mutants survived the sign-off mutants step in run 016. We repeated that
