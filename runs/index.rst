@@ -29,6 +29,6 @@ Run   Netlist                     Stage      WNS (ns)  TNS (ns)   Hold      Over
 014   merge unit ungated          sign-off   +0.008    0.000      +0.065    0.0986    3    2.404       ``014_first_make_signoff.rst``
 015   SRAM pins tied alone        sign-off   -0.016    -0.025     +0.090    0.0986    0    2.404       ``015_clean_signoff.rst``
 016   ECO aim 0.2 ns beyond       sign-off   +0.034    0.000      +0.086    0.0986    0    2.405       ``016_signoff_pass.rst``
-017   gates at their registers  tree       +0.178    0.000      +0.100    n/a       n/a  n/a         ``017_clock_structure.rst``
+017   gates at their registers    tree       +0.178    0.000      +0.100    n/a       n/a  n/a         ``017_clock_structure.rst``
 018   RTL of run 016, mutants     bench      n/a       n/a        n/a       n/a       n/a  n/a         ``018_mutants.rst``
 ====  ==========================  =========  ========  =========  ========  ========  ===  ==========  ===================================
