@@ -153,10 +153,10 @@ proc remove_pad {buffer} {
   $output setNonDefaultRule "NULL"
 }
 
-# Taps whose lead is out of the tolerance are sized again at the level they hang on, and the resized ones are
-# returned. A tap that leads too far and has no pad also tries the sizes with a pad buffer in front of its SRAM,
+# Taps whose lead is out of the tolerance, or out of the window where one is given, are sized again at the level
+# they hang on, and the resized ones are returned. A tap that leads too far and has no pad also tries the sizes with a pad buffer in front of its SRAM,
 # and keeps the pad if that comes nearer. Without an estimate the wires keep the parasitics that they have.
-proc retune_sram_taps {clock estimate report} {
+proc retune_sram_taps {clock estimate report {window ""}} {
   if {$estimate ne ""} {
     estimate_parasitics $estimate
   }
@@ -174,7 +174,12 @@ proc retune_sram_taps {clock estimate report} {
     lassign $tap inst buffer probe
     set lead [tap_lead $probe $mean]
     set miss [expr {abs($lead - $::sram_clock_lead)}]
-    if {$miss > $::sram_clock_tolerance} {
+    if {$window eq ""} {
+      set outside [expr {$miss > $::sram_clock_tolerance}]
+    } else {
+      set outside [expr {$lead < [lindex $window 0] || $lead > [lindex $window 1]}]
+    }
+    if {$outside} {
       set old_master [$buffer getMaster]
       set padded [expr {[[sta::sta_to_db_pin $probe] getNet] ne [[$buffer findITerm X] getNet]}]
       unset_dont_touch [get_cells [$buffer getName]]

@@ -83,12 +83,14 @@ report_scene_slack $report "routed, "
 hold_clock_tree $report
 
 # SRAM CLOCK TAPS
-# Taps out of the tolerance are sized again first. The nets at the changed taps, trunk nets among them, are routed
-# before any signal is repaired, on the trunk layers where the trunk rule holds.
+# Taps whose lead has left the specification's window of 0.3 to 0.4 ns on the routes are sized again first, since a
+# lead over 0.4 ns takes the skew past its limit. The nets at the changed taps, trunk nets among them, are routed
+# before any signal is repaired, on the trunk layers where the trunk rule holds. Taps within the window stay, since
+# each change routes a trunk net again among the signals (run 019).
 set before [cell_states]
 set pins_before [pin_counts]
 global_route -start_incremental
-set resized [retune_sram_taps [lindex $scan_domains 0] "" $report]
+set resized [retune_sram_taps [lindex $scan_domains 0] "" $report $sram_clock_window]
 remove_idle_buffers $report
 detailed_placement
 lassign [clear_changed_wires $before $pins_before] cleared held
@@ -101,7 +103,19 @@ foreach buffer $resized {
 }
 global_route -end_incremental
 if {[llength $resized] || $cleared} {
+  # Every net that keeps its wire is set aside as special, so that the router routes the nets at the taps alone and
+  # moves no other wire to make way.
+  set set_aside {}
+  foreach net [[block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      $net setSpecial
+      lappend set_aside $net
+    }
+  }
   detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+  foreach net $set_aside {
+    $net clearSpecial
+  }
   report_line $report "SRAM clock taps: [llength $resized] sized again, $cleared nets routed again, $held held nets kept"
   report_line $report "router violations after the taps: [detailed_route_num_drvs]"
   extract_routes $build_dir/6_1_eco.spef

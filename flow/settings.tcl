@@ -217,6 +217,7 @@ set clock_gate_output GCLK
 # the buffers are sized once more after each. They go from the slowest to the fastest.
 set sram_clock_lead 0.33
 set sram_clock_tolerance 0.03
+set sram_clock_window {0.30 0.40}
 set sram_clock_levels 3
 set sram_clock_buffers {
   sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8

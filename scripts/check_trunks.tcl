@@ -96,7 +96,8 @@ foreach net $trunks {
       set trunk_length [expr {$trunk_length + $length}]
       if {$width < [dict get $least_width $layer]} {
         set narrow_length [expr {$narrow_length + $length}]
-        lappend narrow [format "%s: %.2f um of %s at %.2f um width" $name [microns $length] $layer [microns $width]]
+        lappend narrow [format "%s: %.2f um of %s at %.2f um width at (%.1f, %.1f)" $name [microns $length] $layer \
+          [microns $width] [microns [$shape xMin]] [microns [$shape yMin]]]
       }
     } elseif {$near_pin} {
       set stub_length [expr {$stub_length + $length}]
