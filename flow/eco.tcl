@@ -123,7 +123,8 @@ if {[llength $resized] || $cleared} {
 }
 
 # REPAIR
-# Timing is repaired on the extracted wires. Nets on cells that changed or moved, and nets that gained or lost pins,
+# Timing is repaired on the extracted wires, and slew and load once more after it, since setup repair in run 019
+# left an inverter of one strength driving 500 um of wire at 1.127 ns of slew at slow. Nets on cells that changed or moved, and nets that gained or lost pins,
 # have their wires taken away, and the router joins them again. A second round follows when setup is still short of
 # the flow's margin. Slew and load keep 15% in hand, since sign-off's wire capacitance at slow put eight pins 0.072 ns
 # over the 1.0 ns limit that the flow had met (run 013).
@@ -135,6 +136,7 @@ for {set round 1} {$round <= 2} {incr round} {
   repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
   repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
+  repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
   detailed_placement
   lassign [clear_changed_wires $before $pins_before] cleared held
   global_route -end_incremental
