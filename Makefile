@@ -244,6 +244,17 @@ picture: $(BUILD)/final.def
 	FLOW_BUILD=$(BUILD) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl
 	convert $(BUILD)/layout.png -resize 800x doc/layout.png
 
+# TRUNK PICTURE
+# doc/trunk_place.png shows the clock wires round one place where a trunk net leaves Metal4 and Metal5 (run 021).
+TRUNK_NET ?= clknet_2_0__f_clk
+TRUNK_AREA ?= 1560 670 1620 750
+.PHONY: trunk_picture
+
+trunk_picture: $(BUILD)/final.def
+	FLOW_BUILD=$(BUILD) PICTURE_NET='$(TRUNK_NET)' PICTURE_AREA='$(TRUNK_AREA)' QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/trunk_picture.tcl
+	convert $(BUILD)/trunk_place.png -resize 600x doc/trunk_place.png
+
 # UNIT PICTURE
 # doc/place_units.png shows the placed cells coloured by top-level unit, at half the width of the build's copy.
 .PHONY: unit_picture unit_picture_cases
