@@ -31,4 +31,6 @@ Run   Netlist                     Stage      WNS (ns)  TNS (ns)   Hold      Over
 016   ECO aim 0.2 ns beyond       sign-off   +0.034    0.000      +0.086    0.0986    0    2.405       ``016_signoff_pass.rst``
 017   gates at their registers    tree       +0.178    0.000      +0.100    n/a       n/a  n/a         ``017_clock_structure.rst``
 018   RTL of run 016, mutants     bench      n/a       n/a        n/a       n/a       n/a  n/a         ``018_mutants.rst``
+019   fixed pins, trunks held     sign-off   +0.097    0.000      +0.080    n/a       0    2.387       ``019_trunk_hold.rst``
+020   run 019, trunks alone       trunks     n/a       n/a        n/a       n/a       0    n/a         ``019_trunk_hold.rst``
 ====  ==========================  =========  ========  =========  ========  ========  ===  ==========  ===================================
