@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it
 and got only the requirements and the plan. Each finding below comes with its
-failing case. A second reading of the plan added the cases R2-1 to R2-5. Bench
+failing case. A second reading of the plan added the cases R2-1 to R2-5, and a
+review of the clock structure of the specification added R3-1 to R3-4. Bench
 runs are named by their ``+test`` argument.
 
 =====  ========  ==============================================  ==============================================  ======================================
@@ -53,4 +54,16 @@ R2-4   high      A clear during streaming drops ``rd_valid``     A readout that 
                  and truncates the readout                       its copy and streams to its end
 R2-5   medium    Output budgets leave no room for a 3.0 ns       Port delays count from the mean clock arrival   Sign-off ``sdc`` and ``clocks`` checks
                  tree if they count from the ``clk`` port        at the registers, stated in the specification
+R3-1   medium    SRAM clock leads of 0.284 to 0.376 ns on the    The ECO sizes every tap whose lead has left     Clock tree check at every corner, SRAM
+                 routed release 1.0 tree put skew at 0.572 ns,   the 0.3 to 0.4 ns window on the routes; the     pins included (``make signoff``,
+                 since tap steps exceed the 0.06 ns window       skew limit is the check, not the window         run 021)
+R3-2   medium    The 150 ps clock slew at typical is 2.3 times   Stated in the specification as the leaf limit   Sign-off ``clocks`` check (run 021)
+                 tighter than 0.5 ns at slow; a ``buf_1`` leaf   that binds; the tree builder sizes leaves
+                 with eight flops reaches it                     before the hold, which keeps them after
+R3-3   medium    A gate moved 833 um to its registers takes      Gate enable budget added to the timing          Sign-off ``slack`` (gating checks),
+                 its enable 1.79 ns later; slack -0.37 ns with   budgets; repair after the tree closes it        run 021
+                 ideal clocks before repair
+R3-4   medium    The registers of 61 of 304 gates lie over       None in this release: the specification says    Trunk check (``make signoff``); open
+                 400 um from their centre, so the gated tree's   so, and the trunk faults that remain are        in ``signoff/pending``
+                 first nets still cross the lane                 listed as pending
 =====  ========  ==============================================  ==============================================  ======================================

@@ -421,6 +421,10 @@ Last register to readout          3.1 ns
 Register port                     11.8 ns each way
 Crossings                         ``set_max_delay`` 6.0 ns, registered source,
                                   two-flop synchronizers
+Clock gate enable                 6.666 - 0.2 - 1.09 gate clock lead - 0.19
+                                  gate setup = 5.2 ns for clock-to-output,
+                                  enable logic and wire, with the gate at its
+                                  registers (R3-3)
 ================================  ==========================================
 
 Port delays are counted from the mean arrival of ``clk`` at the block's
@@ -448,7 +452,9 @@ at most eight sinks. Before the tree is built, each clock gate is placed at the
 centre of the clock pins that it drives. The placer puts a lane's gates
 together beside their enable logic, a mean 359 um from their registers, and
 the first nets of the gated trees then crowded the trunk layers round them
-(run 017). At its registers a gate's tree starts where its loads are.
+(run 017). A gate's registers are not always together, though: at placement
+they lie a mean 256 um from their centre, and over 400 um for 61 of the 304
+gates, so the first nets of those gated trees still cross the lane (R3-4).
 
 After the tree, every trunk net takes the trunk rule and is routed in detail
 on Metal4 and Metal5 before the signals are routed. From then on the trunk
@@ -463,15 +469,19 @@ them SRAM clock pins). Eight sinks a cluster need 2,392 leaf buffers, and a
 fanout of eight between levels gives four levels above them for the count
 alone. The tree spans the band's 4,835 um, and a buffer drives at most about
 600 um of double-width trunk within the 0.5 ns clock slew limit at slow, so the
-builder adds levels where the span needs them: nine buffer levels from the pin
-to a lane register, one of them the clock gate on a gated register. At about
-0.22 ns a level at slow this gives an insertion delay of about 2.0 ns, under
-the 3.0 ns limit, and about 1.3 ns at typical and 0.85 ns at fast.
+builder adds levels where the span needs them: eight or nine cells from the
+pin to a lane register, one of them the clock gate on a gated register. At
+about 0.22 ns a level at slow this gives an insertion delay of about 2.0 ns,
+under the 3.0 ns limit, and about 1.3 ns at typical and 0.85 ns at fast. The
+slew limit that binds the leaves is sign-off's 150 ps at register clock pins at
+typical, about 0.24 ns at slow, not the 0.5 ns clock transition limit (R3-2).
+The tree builder sizes the leaf buffers before the trunk cells are held.
 
 Skew is measured from the earliest sink, which is an SRAM clock pin by design:
 the taps let the SRAM clock pins lead the mean register arrival by 0.30 to
 0.36 ns (DR-13), and the latest register arrives up to about 0.2 ns after the
-mean. The sum, about 0.55 ns at slow, is under the 0.6 ns limit, and the
+mean. The sum, about 0.55 ns at slow, is under the 0.6 ns limit, and the ECO
+sizes any tap again whose lead has left 0.3 to 0.4 ns on the routes (R3-1). The
 typical and fast corners scale it by about 0.6 and 0.4. The release 1.0 tree
 measured 2.05 ns and 0.54 ns at slow (run 016). The tree check measures both
 at every corner on the routed database, and the trunk check measures the
