@@ -21,7 +21,7 @@ set ::clock_tree_built 1
 read_scenes $database {func slow}
 puts "checking $database"
 
-# A wire below the trunk layers is a way into a pin when it lies within reach of one of the net's pins.
+# A wire below the trunk layers is a way into a pin as far as it lies within reach of one of the net's pins.
 proc pin_boxes {net} {
   set boxes {}
   foreach iterm [$net getITerms] {
@@ -33,17 +33,29 @@ proc pin_boxes {net} {
   return $boxes
 }
 
-proc pin_distance {shape boxes} {
-  set nearest ""
+# Length of a piece beyond the reach of every pin of its net. A piece that starts at a pin counts with the part that
+# runs on past the reach.
+proc beyond_reach {shape boxes reach} {
+  set horizontal [expr {[$shape getDX] >= [$shape getDY]}]
+  set length [expr {max([$shape getDX], [$shape getDY])}]
+  set least $length
   foreach box $boxes {
-    set dx [expr {max(0, [$box xMin] - [$shape xMax], [$shape xMin] - [$box xMax])}]
-    set dy [expr {max(0, [$box yMin] - [$shape yMax], [$shape yMin] - [$box yMax])}]
-    set distance [expr {max($dx, $dy)}]
-    if {$nearest eq "" || $distance < $nearest} {
-      set nearest $distance
+    set x0 [expr {[$box xMin] - $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    if {$horizontal} {
+      set across [expr {[$shape yMax] > $y0 && [$shape yMin] < $y1}]
+      set covered [expr {max(0, min([$shape xMax], $x1) - max([$shape xMin], $x0))}]
+    } else {
+      set across [expr {[$shape xMax] > $x0 && [$shape xMin] < $x1}]
+      set covered [expr {max(0, min([$shape yMax], $y1) - max([$shape yMin], $y0))}]
+    }
+    if {$across} {
+      set least [expr {min($least, $length - $covered)}]
     }
   }
-  return $nearest
+  return $least
 }
 
 # TRUNK NETS
@@ -87,12 +99,20 @@ foreach net $trunks {
     }
     set layer [[$shape getTechLayer] getName]
     set width [expr {min([$shape getDX], [$shape getDY])}]
-    set length [expr {max([$shape getDX], [$shape getDY])}]
-    set near_pin [expr {[pin_distance $shape $boxes] <= $reach}]
+    set full_length [expr {max([$shape getDX], [$shape getDY])}]
+    set length [beyond_reach $shape $boxes $reach]
+    set near_pin [expr {$length <= 0}]
+    if {$near_pin} {
+      set length $full_length
+    }
     if {[dict exists $least_width $layer]} {
-      if {[$shapes isPatch] || $near_pin} {
+      if {[$shapes isPatch]} {
         continue
       }
+      if {$near_pin} {
+        continue
+      }
+      set trunk_length [expr {$trunk_length + $full_length}]
       set trunk_length [expr {$trunk_length + $length}]
       if {$width < [dict get $least_width $layer]} {
         set narrow_length [expr {$narrow_length + $length}]
