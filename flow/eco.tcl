@@ -103,11 +103,35 @@ foreach buffer $resized {
 }
 global_route -end_incremental
 if {[llength $resized] || $cleared} {
-  # Every net that keeps its wire is set aside as special, so that the router routes the nets at the taps alone and
-  # moves no other wire to make way.
+  # Nets that keep their wire are set aside as special, so that the router routes the nets at the taps first and
+  # moves no wire further off to make way. Nets on cells within reach of a changed cell stay free, since their fixed
+  # wires left a tap's output without a way in (run 021).
+  set changed {}
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+      lappend changed [$inst getBBox]
+    }
+  }
+  set reach [dbu 20.0]
+  set free [dict create]
+  foreach inst [[block] getInsts] {
+    set box [$inst getBBox]
+    foreach area $changed {
+      if {[$box xMax] > [$area xMin] - $reach && [$box xMin] < [$area xMax] + $reach &&
+          [$box yMax] > [$area yMin] - $reach && [$box yMin] < [$area yMax] + $reach} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL"} {
+            dict set free [[$iterm getNet] getName] 1
+          }
+        }
+        break
+      }
+    }
+  }
   set set_aside {}
   foreach net [[block] getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    if {![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $free [$net getName]]} {
       $net setSpecial
       lappend set_aside $net
     }
