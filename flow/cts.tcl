@@ -39,6 +39,24 @@ foreach clock [all_clocks] {
   }
 }
 
+# ROOT BUFFERS AT THE CLOCK PINS
+# The tree builder put the first buffer of clk 66 um from its pin and fed cfg_clk's leaf buffers straight from the
+# port, and the router ran both port nets 60 um along the die edge on Metal5 at single width, where the pin row
+# leaves no room for double spacing (run 021). A root buffer in the first row inside each clock pin keeps the port
+# net short.
+lassign [core_box] core_x0 core_y0 core_x1 core_y1
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set port [[block] findBTerm [get_full_name $source]]
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [expr {[microns [$box yMin]] < $core_y0 ? $core_y0 + 1.0 : $core_y1 - 4.0}]
+    insert_buffer -net [[$port getNet] getName] -buffer_cell $clock_root_buffer -buffer_name [get_name $clock]_pin_root \
+      -net_name [get_name $clock]_pin_root -location [list $x $y]
+    report_line $report [format "%s: root buffer at the pin, (%.1f, %.1f)" [get_name $clock] $x $y]
+  }
+}
+
 set ::clock_tree_built 1
 read_scene_constraints $repair_scenes
 estimate_parasitics -placement
