@@ -246,8 +246,8 @@ picture: $(BUILD)/final.def
 
 # TRUNK PICTURE
 # doc/trunk_place.png shows the clock wires round one place where a trunk net leaves Metal4 and Metal5 (run 021).
-TRUNK_NET ?= clknet_2_0__f_clk
-TRUNK_AREA ?= 1560 670 1620 750
+TRUNK_NET ?= clknet_0_g_lane_1__u_lane__00065_
+TRUNK_AREA ?= 4390 135 4500 225
 .PHONY: trunk_picture
 
 trunk_picture: $(BUILD)/final.def
