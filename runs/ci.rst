@@ -17,7 +17,29 @@ Commit   Steps     Result    Time (s)   Note
 e9ceae6  8         8 of 8    1557       the build of run 015; commit 0a2029e,
                                         signed off in run 016, changed only
                                         the ECO stage after it
+4ea91a8  10        6 of 10   1168       lane and latency steps added; the ECO
+                                        stopped on DRT-0073 in its tap pass,
+                                        as in run 021's first build, and the
+                                        flow gate, floorplan check and
+                                        equivalence failed with it
+9cdebb7  10        10 of 10  1338       the layout of run 021's second build
 =======  ========  ========  =========  =======================================
+
+Steps of the run on 9cdebb7, with their times in seconds:
+
+::
+
+   PASS  function (354 s)
+   PASS  lane (1 s)
+   PASS  latency (20 s)
+   PASS  flow (824 s)
+   PASS  flow_gate (0 s)
+   PASS  flow_gate_case (0 s)
+   PASS  floorplan_check (3 s)
+   PASS  floorplan_check_cases (4 s)
+   PASS  equivalence (43 s)
+   PASS  early (87 s)
+   ci: 10 passed, 0 failed
 
 Steps of the run on e9ceae6, with their times in seconds:
 
@@ -33,5 +55,6 @@ Steps of the run on e9ceae6, with their times in seconds:
    PASS  early (109 s)
    ci: 8 passed, 0 failed
 
-The 26 minutes stay under the aim of 30 minutes and well under the limit of
-180 minutes.
+The 22 minutes of the run on 9cdebb7 stay under the aim of 30 minutes and well
+under the limit of 180 minutes. The lane testbench and the latency probe added
+21 s.
