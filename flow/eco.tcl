@@ -149,29 +149,32 @@ if {[llength $resized] || $cleared} {
 # Slew and load repair with the case analysis of the test ports lifted. Each mode holds scan_en and test_mode at a
 # constant, so the timer left the scan enable tree out of repair_design, and sign-off read 1.158 ns of slew at slow
 # on seven pins of it behind an inverter of one strength that drives 500 um (run 021).
-proc repair_limits {margin} {
+proc repair_limits {slew_margin cap_margin} {
   foreach {mode corner} $::repair_scenes {
     set_mode ${mode}_$corner
     unset_case_analysis [get_ports {test_mode scan_en rst_n cfg_rst_n}]
   }
-  repair_design -slew_margin $margin -cap_margin $margin
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   read_scene_constraints $::repair_scenes
 }
 
 # REPAIR
-# Timing is repaired on the extracted wires, and slew and load before and after it. Nets on cells that changed or moved, and nets that gained or lost pins,
-# have their wires taken away, and the router joins them again. A second round follows when setup is still short of
-# the flow's margin. Slew and load keep 15% in hand, since sign-off's wire capacitance at slow put eight pins 0.072 ns
-# over the 1.0 ns limit that the flow had met (run 013).
+# Timing is repaired on the extracted wires, and slew and load before and after it. Nets on cells that changed or
+# moved, and nets that gained or lost pins, have their wires taken away, and the router joins them again. A second
+# round follows when setup is still short of the flow's margin. Load keeps 15% in hand, since sign-off's wire
+# capacitance at slow put eight pins 0.072 ns over the 1.0 ns limit that the flow had met (run 013). Slew keeps 45%,
+# since the flow's timer reads less slew than sign-off's on long wires: 0.593 ns where sign-off read 1.051 ns at the
+# far pin of a 2.4 mm net (run 022).
+set eco_slew_margin 45
 set eco_limit_margin 15
 for {set round 1} {$round <= 2} {incr round} {
   set before [cell_states]
   set pins_before [pin_counts]
   global_route -start_incremental
-  repair_limits $eco_limit_margin
+  repair_limits $eco_slew_margin $eco_limit_margin
   repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
-  repair_limits $eco_limit_margin
+  repair_limits $eco_slew_margin $eco_limit_margin
   detailed_placement
   lassign [clear_changed_wires $before $pins_before] cleared held
   global_route -end_incremental
