@@ -483,7 +483,8 @@ the taps let the SRAM clock pins lead the mean register arrival by 0.30 to
 mean. The sum, about 0.55 ns at slow, is under the 0.6 ns limit, and the ECO
 sizes any tap again whose lead has left 0.3 to 0.4 ns on the routes (R3-1). The
 typical and fast corners scale it by about 0.6 and 0.4. The release 1.0 tree
-measured 2.05 ns and 0.54 ns at slow (run 016). The tree check measures both
+measured 2.05 ns and 0.54 ns at slow (run 016), and the release 1.1 tree
+2.12 ns and 0.55 ns, with SRAM clock leads of 0.32 to 0.40 ns (run 023). The tree check measures both
 at every corner on the routed database, and the trunk check measures the
 layers and widths of every trunk net.
 

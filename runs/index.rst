@@ -34,4 +34,6 @@ Run   Netlist                     Stage      WNS (ns)  TNS (ns)   Hold      Over
 019   fixed pins, trunks held     sign-off   +0.097    0.000      +0.080    n/a       0    2.387       ``019_trunk_hold.rst``
 020   run 019, trunks alone       trunks     n/a       n/a        n/a       n/a       0    n/a         ``019_trunk_hold.rst``
 021   root buffers at the pins    sign-off   +0.127    0.000      +0.090    n/a       0    2.364       ``021_scan_enable_slew.rst``
+022   run 021, scan enable fixed  sign-off   n/a       n/a        n/a       n/a       n/a  n/a         ``023_signoff_1_1.rst``
+023   release 1.1                 sign-off   +0.135    0.000      +0.089    n/a       0    2.367       ``023_signoff_1_1.rst``
 ====  ==========================  =========  ========  =========  ========  ========  ===  ==========  ===================================
