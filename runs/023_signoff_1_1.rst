@@ -78,9 +78,12 @@ On the same database the flow put setup at slow 0.010 ns below sign-off
 from the flow's worst path, so the routed repair aimed at 0.052 ns and, with
 setup above that, changed nothing. The two worst paths of release 1.0, bank 4's
 read data through the crossbar to bank 1's write enable and lane 0's
-writeback, are no longer among the worst: the fixed pins and the moved clock
-gates changed the placement, and on run 019's database they had 1.4 and 1.7 ns
-to spare in the flow's timer. Nothing was changed on them by hand. On run 016's
+writeback, are no longer among the worst: the fixed pins changed the placement
+and the moved clock gates the tree, and on run 019's database they had 1.4 and
+1.7 ns to spare in the flow's timer. Neither is among the paths of sign-off's
+setup report in run 023, whose worst are reads of mask buffer SRAM 1 into
+``u_input.read_data`` at +0.135 to +0.145 ns. Nothing was changed on the old
+paths by hand. On run 016's
 database, read with sign-off's own SPEF, the flow's timer put the first of
 them at -0.171 ns against sign-off's +0.034 ns: its stage delays run 2 to 6%
 longer on the same loads and slews, so on long wire-bound paths the flow's
