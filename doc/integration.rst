@@ -7,9 +7,9 @@ with its long axis along the channel. Fail beats enter on the west edge, row
 lists leave on the east edge, the register port is on the north edge and the
 clock, resets and scan ports are at the centre of the south edge. What is seen
 at the ports and registers is given in the Tamandua-FBE interface note. The
-block passed the whole sign-off in run 016. Its own check of the clock trunks
-is open: some trunk wires leave Metal4 and Metal5 or are under double width
-(see the README).
+block passed the whole sign-off in run 023 (release 1.1). Its own check of the
+clock trunks is open: 33 short trunk pieces leave Metal4 and Metal5 and 9 are
+under double width (see the README).
 
 Outline and pins
 ----------------
@@ -110,8 +110,9 @@ Clocks and port budgets
 -----------------------
 
 ``clk`` (150 MHz) enters at the centre of the south edge and feeds a buffered
-tree over the whole block. ``cfg_clk`` (50 MHz, asynchronous to ``clk``) has a
-small tree of its own. The block's port budgets count from the mean arrival of each clock at the
+tree over the whole block from a root buffer just inside its pin. ``cfg_clk``
+(50 MHz, asynchronous to ``clk``) has a small tree of its own, also from a root
+buffer at its pin. The block's port budgets count from the mean arrival of each clock at the
 block's registers, not from its clock pin. The chip must therefore balance its
 clock tree so that the comparator array and the host link see ``clk`` at the
 same time as the block's registers, which means reaching the block's ``clk``
@@ -122,12 +123,12 @@ corner, SRAM clock pins included.
 ===========  =======  ===================  ============  ===
 Clock        Corner   Insertion delay, ns  Skew, ns      Run
 ===========  =======  ===================  ============  ===
-``clk``      slow     2.046                0.542         016
-``clk``      typical  1.266                0.328         016
-``clk``      fast     0.827                0.214         016
-``cfg_clk``  slow     0.310                0.005         016
-``cfg_clk``  typical  0.197                0.004         016
-``cfg_clk``  fast     0.130                0.003         016
+``clk``      slow     2.123                0.547         023
+``clk``      typical  1.250                0.303         023
+``clk``      fast     0.805                0.195         023
+``cfg_clk``  slow     0.419                0.002         023
+``cfg_clk``  typical  0.256                0.002         023
+``cfg_clk``  fast     0.173                0.002         023
 ===========  =======  ===================  ============  ===
 
 The budgets below are the delays outside the block that its constraints
@@ -212,15 +213,15 @@ elsewhere, we regenerate the feed points and repeat the analysis.
 ==========================================  =====================================  ===
 Figure                                      Value                                  Run
 ==========================================  =====================================  ===
-Power on the testbench workload             73.0 mW                                016
-Static IR drop, worst rail                  0.072% (0.87 mV)                       016
-Feed points                                 966 VDD, 966 VSS                       016
-Grid current density                        all 1,663,593 segments and vias        016
+Power on the testbench workload             72.3 mW                                023
+Static IR drop, worst rail                  0.083% (1.00 mV)                       023
+Feed points                                 966 VDD, 966 VSS                       023
+Grid current density                        all 1,630,940 segments and vias        023
                                             within half the DC limit
 ==========================================  =====================================  ===
 
-The drops of the block and of the chip add. The block uses 0.072% of the 3%
-per rail, so the chip's grid may drop up to 2.93% between the supply and the
+The drops of the block and of the chip add. The block uses 0.083% of the 3%
+per rail, so the chip's grid may drop up to 2.91% between the supply and the
 strap crossings over the block.
 
 Keep-outs and routing layers
