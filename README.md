@@ -129,8 +129,9 @@ off) into `build/fbe/views/`, then checks them against the routed database;
 `doc/`.
 
 `make check` runs the sign-off command's function checks with mutants and
-coverage, the flow at full size through the ECO stage with its slack and router
-gate, the floorplan check and its bad cases, the equivalence check of the
+coverage, the lane testbench (`make lane_sim`), the latency probe (`make
+latency_sim`), the flow at full size through the ECO stage with its slack and
+router gate, the floorplan check and its bad cases, the equivalence check of the
 routed netlist, and the early sign-off on the placed database. It closes with a
 line `ci: N passed, N failed`. `make model` runs the Murphi protocol models
 outside CI.
