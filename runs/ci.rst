@@ -23,6 +23,8 @@ e9ceae6  8         8 of 8    1557       the build of run 015; commit 0a2029e,
                                         flow gate, floorplan check and
                                         equivalence failed with it
 9cdebb7  10        10 of 10  1338       the layout of run 021's second build
+9fdaaff  10        10 of 10  1195       release 1.1's flow (run 023) and its
+                                        documents
 =======  ========  ========  =========  =======================================
 
 Steps of the run on 9cdebb7, with their times in seconds:

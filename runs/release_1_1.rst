@@ -30,8 +30,8 @@ The verdict lines:
 ``make signoff`` exits with 2 because one of its own checks, the trunk check,
 fails. ``make clock_cases`` on the same build showed the trunk check and the
 clock tree check each failing on their edited databases (2 passed, 0
-failed). CI passed 10 of 10 steps on commit 9cdebb7, whose flow differs from
-62ff4ae in the ECO stage alone (``runs/ci.rst``).
+failed). CI passed 10 of 10 steps on commit 9fdaaff, whose flow is that of
+62ff4ae, in 1,195 s (``runs/ci.rst``).
 
 Skipped, not applicable or open
 -------------------------------

@@ -28,8 +28,8 @@ a run passes and every own check passes. The clock trunk check (exit criterion
 2) fails: 33 trunk pieces leave Metal4 and Metal5 (66.5 um) and 9 are under
 double width (2.9 um). It stands in `signoff/pending` with its cause, and the
 other own checks pass. CI (`.ci/run`) passed 10 of 10 steps in a fresh clone
-with an empty HOME in 1,338 s at four threads, on commit 9cdebb7, whose flow
-differs from 62ff4ae in the ECO stage alone (`runs/ci.rst`). This is release
+with an empty HOME in 1,195 s at four threads, on commit 9fdaaff, whose flow is
+that of 62ff4ae (`runs/ci.rst`). This is release
 1.1, commit a29f796 (tag `v1.1`): the release run (`signoff run
 signoff/fbe.toml --release`) passed 29 checks on the same build
 (`runs/release_1_1.rst`). Release 1.0 is tag `v1.0`.
