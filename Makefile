@@ -196,9 +196,18 @@ trunk_check: $(BUILD)/6_1_eco.odb
 	CHECK_DB=$(BUILD)/6_1_eco.odb $(LAYOUT_SCRIPT) scripts/check_trunks.tcl 2>&1 | tee $(LOGS)/check_trunks.log
 
 # Trunk pieces by cause: every piece that the trunk check counts, with the shapes in its way, traced to the stage
-# that made it.
+# that made it. Then the trunk check's spacing violations at each checkpoint, traced to the step that made them.
 .PHONY: trunk_survey
 SURVEY_STAGES := 5_1_grt 6_route 6_1_eco
+# Trunk spacing at every checkpoint of the route and ECO stages, each named by the step that ends there
+SPACING_STAGES := 5_1_grt 6_0_detail 6_route 6_1_1_taps 6_1_2_repair 6_1_3_routed 6_1_eco
+SPACING_STEP_5_1_grt := trunk_pass
+SPACING_STEP_6_0_detail := detailed_route
+SPACING_STEP_6_route := trunk_mend
+SPACING_STEP_6_1_1_taps := tap_pass
+SPACING_STEP_6_1_2_repair := slew_load_timing_repair
+SPACING_STEP_6_1_3_routed := routed_repair
+SPACING_STEP_6_1_eco := antenna_repair_and_mend
 trunk_survey: $(BUILD)/6_1_eco.odb
 	for stage in $(SURVEY_STAGES); do \
 	  CHECK_DB=$(BUILD)/$$stage.odb TRUNK_CAUSES=$(REPORTS)/trunk_causes_$$stage.tsv \
@@ -206,6 +215,12 @@ trunk_survey: $(BUILD)/6_1_eco.odb
 	done
 	python3 scripts/trunk_stages.py trunk_pass=$(REPORTS)/trunk_causes_5_1_grt.tsv \
 	  route=$(REPORTS)/trunk_causes_6_route.tsv eco=$(REPORTS)/trunk_causes_6_1_eco.tsv | tee $(REPORTS)/trunk_pieces.txt
+	for stage in $(SPACING_STAGES); do \
+	  CHECK_DB=$(BUILD)/$$stage.odb TRUNK_SPACING=$(REPORTS)/trunk_spacing_$$stage.tsv \
+	    $(layout_script) scripts/trunk_spacing.tcl > $(LOGS)/trunk_spacing_$$stage.log || exit 1; \
+	done
+	python3 scripts/spacing_stages.py $(foreach stage,$(SPACING_STAGES),$(SPACING_STEP_$(stage))=$(REPORTS)/trunk_spacing_$(stage).tsv) \
+	  | tee $(REPORTS)/trunk_spacing.txt
 
 # Power by unit and kind from sign-off's power run and the flow's own power on the same database and activity, and
 # the clock arrivals of the merge unit's stages.

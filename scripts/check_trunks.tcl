@@ -53,8 +53,22 @@ puts [format "trunk wire on %s: %.0f um; ways into pins below them: %.0f um" [jo
 puts [format "off-layer trunk wire: %d pieces, %.1f um; narrow trunk wire: %d pieces, %.1f um" [llength $off_layer] \
   [microns $off_length] [llength $narrow] [microns $narrow_length]]
 
+# SPACING
+# Every trunk shape on the trunk layers against every shape of another net there, at the trunk rule's spacing.
+set spacing [long_life::trunk_spacing $trunks $trunk_layers]
+set spaced {}
+set spacing_classes [dict create]
+foreach violation [lsort -command {apply {{a b} {
+    expr {[dict get $a gap] - [dict get $b gap]}}}} $spacing] {
+  dict with violation {
+    lappend spaced [format "%s and %s on %s at (%.3f, %.3f): gap %.3f um, rule %.3f um" $net $other $layer \
+      [microns $x] [microns $y] [microns $gap] [microns $need]]
+  }
+}
+puts [format "trunk spacing: %d violations on %s" [llength $spaced] [join $trunk_layers " and "]]
+
 # Every item, so that runs compare
-foreach {list label} [list $unrouted unrouted $unruled unruled $off_layer off-layer $narrow narrow] {
+foreach {list label} [list $unrouted unrouted $unruled unruled $off_layer off-layer $narrow narrow $spaced spacing] {
   foreach item $list {
     puts "$label: $item"
   }
@@ -65,7 +79,8 @@ foreach {list text} [list \
   $unrouted "trunk nets have no wire" \
   $unruled "trunk nets lack the trunk rule" \
   $off_layer "wires of trunk nets leave [join $trunk_layers { and }] away from a pin" \
-  $narrow "trunk wires on [join $trunk_layers { and }] are under double width"] {
+  $narrow "trunk wires on [join $trunk_layers { and }] are under double width" \
+  $spaced "trunk shapes on [join $trunk_layers { and }] are closer to another net than the rule's spacing"] {
   if {[llength $list]} {
     miss "[llength $list] $text, first [lindex $list 0]"
   }

@@ -13,7 +13,7 @@ foreach net [[block] getNets] {
     lappend trunks [list [$net getName] $net]
   }
 }
-lassign [lmap entry [lrange [lsort -index 0 $trunks] 0 3] {lindex $entry 1}] unrouted unruled low narrow
+lassign [lmap entry [lrange [lsort -index 0 $trunks] 0 4] {lindex $entry 1}] unrouted unruled low narrow crowded
 
 # A trunk net that lost its wire
 odb::dbWire_destroy [$unrouted getWire]
@@ -47,5 +47,32 @@ proc reroute {net layer} {
 }
 reroute $low Metal3
 reroute $narrow Metal5
+
+# A signal wire 0.3 um beside a double-width Metal4 piece of a trunk net, over the layer's spacing and under the
+# trunk rule's
+set metal4 [$tech findLayer Metal4]
+set shapes [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+$shapes begin [$crowded getWire]
+set piece ""
+while {[$shapes next $shape]} {
+  if {![$shape isVia] && [$shape getTechLayer] eq $metal4 && [$shape getDX] >= 400 && [$shape getDY] >= 4000} {
+    set piece [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    break
+  }
+}
+if {$piece eq ""} {
+  error "no double-width Metal4 piece of 4 um on [$crowded getName]"
+}
+lassign $piece x0 y0 x1 y1
+set probe [odb::dbNet_create [block] trunk_spacing_probe]
+set encoder [odb::dbWireEncoder]
+$encoder begin [odb::dbWire_create $probe]
+$encoder newPath $metal4 ROUTED
+set x [expr {$x1 + 300 + 100}]
+$encoder addPoint $x [expr {$y0 + 500}]
+$encoder addPoint $x [expr {$y0 + 3500}]
+$encoder end
+puts "added trunk_spacing_probe 0.3 um east of [$crowded getName] at ([expr {$x1 / 1000.0}], [expr {$y0 / 1000.0}])"
 
 write_def $target_def
