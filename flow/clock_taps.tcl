@@ -548,6 +548,95 @@ proc route_trunks {{bottom_layer ""}} {
   }
 }
 
+# TRUNK CLEARANCE
+# The router keeps the trunk rule's spacing from double-width trunk wire, but holds a signal only to the LEF's
+# spacing from the single-width pieces by which a trunk drops to its pins, 0.28 to 0.36 um where the rule asks for
+# 0.42, at 483 places after release 1.3's detailed routing. While signals are routed, a ring of routing blockage
+# stands round each such piece on the trunk layers, and a signal keeps the layer's spacing from the ring. The ring
+# stays the rule's spacing away from every trunk shape, since the router holds trunk nets to it against a blockage
+# and moved 109 to 275 trunk pieces away from rings that came closer. Nets without a wire get no ring, so that
+# trunks routed in the same pass are free. Pins of macros and ports stay open. Returns the blockages, which
+# release_trunk_clearance takes away again.
+proc hold_trunk_clearance {} {
+  set tech [[ord::get_db] getTech]
+  set ring [dbu $::trunk_clearance_ring]
+  set layers [dict create]
+  set rule_width [dict create]
+  set rule_spacing [dict create]
+  foreach name $::trunk_layers {
+    set layer [$tech findLayer $name]
+    dict set layers $layer $name
+    dict set rule_width $layer [expr {2 * [$layer getWidth]}]
+    dict set rule_spacing $layer [long_life::rule_spacing $layer [expr {2 * [$layer getWidth]}] 0]
+  }
+  set narrow_sets [dict create]
+  set wide_sets [dict create]
+  foreach net [long_life::ruled_trunk_nets] {
+    foreach shape [long_life::net_shapes $net $layers] {
+      lassign $shape layer x0 y0 x1 y1
+      if {min($x1 - $x0, $y1 - $y0) < [dict get $rule_width $layer]} {
+        dict lappend narrow_sets $layer [odb::newSetFromRect $x0 $y0 $x1 $y1]
+      } else {
+        dict lappend wide_sets $layer [odb::newSetFromRect $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  set open_sets [dict create]
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+      continue
+    }
+    foreach shape [long_life::instance_shapes $inst $layers] {
+      lassign $shape owner layer x0 y0 x1 y1
+      if {![string match "obstruction *" $owner]} {
+        dict lappend open_sets $layer [odb::newSetFromRect $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  foreach bterm [[block] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        if {[dict exists $layers $layer]} {
+          dict lappend open_sets $layer [odb::newSetFromRect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  set blockages {}
+  dict for {layer sets} $narrow_sets {
+    set gap [dict get $rule_spacing $layer]
+    set narrow [odb::orSets $sets]
+    set area [odb::subtractSet [odb::bloatSet $narrow [expr {$gap + $ring}]] [odb::bloatSet $narrow $gap]]
+    if {[dict exists $wide_sets $layer]} {
+      set area [odb::subtractSet $area [odb::bloatSet [odb::orSets [dict get $wide_sets $layer]] $gap]]
+    }
+    if {[dict exists $open_sets $layer]} {
+      set area [odb::subtractSet $area [odb::bloatSet [odb::orSets [dict get $open_sets $layer]] $gap]]
+    }
+    foreach rect [odb::getRectangles $area] {
+      lappend blockages [odb::dbObstruction_create [block] $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+  }
+  return $blockages
+}
+
+proc release_trunk_clearance {blockages} {
+  foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+  }
+}
+
+# Detailed routing of signals with the trunk clearance held
+proc route_signals {args} {
+  set blockages [hold_trunk_clearance]
+  set failed [catch {detailed_route {*}$args} message]
+  release_trunk_clearance $blockages
+  if {$failed} {
+    error $message
+  }
+}
+
 # Narrow steps. Where a trunk turns from Metal4 to Metal5 on the track beside a column of the grid's via stacks,
 # level with a rail, the via stack's Metal5 landing leaves no room for the double-width wire's end, and the router
 # draws the step at single width (six pieces at run 023's trunk pass, all 1.3 um east of a VSS stripe's centre).
@@ -696,7 +785,7 @@ proc mend_trunks {report label {rounds 4}} {
       odb::dbObstruction_destroy $keepout
     }
     route_unwired_globally
-    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer {*}[trunk_route_options $names]
+    route_signals -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer {*}[trunk_route_options $names]
   }
   set pieces [long_life::trunk_pieces $trunks $::trunk_layers $reach]
   return [concat [dict get $pieces off] [dict get $pieces narrow]]

@@ -170,7 +170,7 @@ if {[llength $resized] || $cleared} {
       lappend set_aside $net
     }
   }
-  detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  route_signals -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     {*}[trunk_route_options $trunk_names]
   foreach net $set_aside {
     $net clearSpecial
@@ -181,6 +181,7 @@ if {[llength $resized] || $cleared} {
   extract_routes $build_dir/6_1_eco.spef
   report_scene_slack $report "taps, "
 }
+write_stage 6_1_1_taps
 
 # Slew and load repair with the case analysis of the test ports lifted. Each mode holds scan_en and test_mode at a
 # constant, so the timer left the scan enable tree out of repair_design, and sign-off read 1.158 ns of slew at slow
@@ -215,7 +216,7 @@ for {set round 1} {$round <= 2} {incr round} {
   lassign [clear_changed_wires $before $pins_before] cleared held
   global_route -end_incremental
   report_line $report "ECO round $round: $cleared nets routed again, $held held nets kept"
-  detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  route_signals -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     {*}[trunk_route_options $trunk_names]
   report_line $report "router violations after ECO round $round: [detailed_route_num_drvs]"
   report_trunk_pieces $report "after ECO round $round"
@@ -226,6 +227,8 @@ for {set round 1} {$round <= 2} {incr round} {
     break
   }
 }
+
+write_stage 6_1_2_repair
 
 # ROUTED REPAIR OF THE TOOL
 # The routed repair that the build names in a hook extracts the wires itself with the nominal rules. It aims at the
@@ -238,11 +241,14 @@ set eco_signoff_margin [expr {$setup_margin + $spread_loss}]
 report_line $report [format "func_slow: worst setup slack %.3f ns at the nominal capacitance, the spread takes %.3f ns" \
   $nominal_slack $spread_loss]
 if {[info exists ::env(FLOW_ECO_HOOK)] && $::env(FLOW_ECO_HOOK) ne ""} {
+  set blockages [hold_trunk_clearance]
   source $::env(FLOW_ECO_HOOK)
+  release_trunk_clearance $blockages
   report_trunk_pieces $report "after the routed repair"
   extract_routes $build_dir/6_1_eco.spef
   report_scene_slack $report "routed repair, "
 }
+write_stage 6_1_3_routed
 
 # ANTENNAS ON THE ROUTES
 # Antenna repair runs on the global routes (global route stage), and the router's wires can run longer than these:
@@ -257,7 +263,7 @@ for {set round 1} {1} {incr round} {
   if {$antennas} {
     repair_antennas $antenna_diode -jumper_only
   }
-  detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer $bottom_layer \
+  route_signals -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer $bottom_layer \
     -top_routing_layer $top_layer {*}[trunk_route_options $trunk_names]
   mend_trunks $report "after the ECO"
   if {!$antennas} {

@@ -14,9 +14,10 @@ set_routing_layers -signal $signal_layers
 # as equals, three of their steps on Metal5 were drawn again at single width (run 023).
 lassign [split $signal_layers -] bottom_layer top_layer
 set trunk_names [lmap net [long_life::ruled_trunk_nets] {$net getName}]
-detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+route_signals -output_drc $report_dir/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   {*}[trunk_route_options $trunk_names]
 report_line $report "router violations after detailed routing: [detailed_route_num_drvs]"
+write_stage 6_0_detail
 mend_trunks $report "after detailed routing"
 report_line $report "router violations after mending the trunks: [detailed_route_num_drvs]"
 report_trunk_pieces $report "after detailed routing"

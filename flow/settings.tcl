@@ -282,6 +282,9 @@ set antenna_margin 30
 # the trunk layers a few microns away.
 set trunk_layers {Metal4 Metal5}
 set trunk_pin_reach 5.0
+# Routing blockage round the trunks' pin drops while signals are routed: the router holds every piece of a trunk
+# net to the rule's spacing from a blockage, and a signal keeps the layer's spacing from the ring beyond it.
+set trunk_clearance_ring 0.05
 
 # Plain fill only: decap cells break rule M1.b.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
