@@ -330,8 +330,23 @@ Ordering
    * - Bursts to other rows while a row is held
      - Bursts are assigned to lanes in the order sent, so a burst to a held
        row also delays later bursts to other rows.
-   * - Several lanes and the readout on one node bank
-     - The order of service is free and does not change any list.
+   * - List walks of several lanes and the readout on one node bank
+     - The order in which the bank serves them is free, from the first request
+       after a reset or a clear on. It changes only the cycles in which list
+       loads and readout copies end. The lists, the row states and the
+       counters do not depend on it.
+   * - Node writes of several lanes to one node bank
+     - The order in which the bank takes them is free, from the first write
+       after a reset or a clear on. A lane writes its row's directory entry
+       only after all its node writes have been taken, so no list, row state
+       or counter depends on the order.
+   * - Several lanes that need a node from the free pool
+     - One lane is granted a node a cycle, in an order that is free, from the
+       first request after a reset or a clear on. Which nodes a list takes is
+       free as well. While the pool holds enough nodes, the lists, the row
+       states, the counters and ``FREE_NODES`` at ``IDLE`` do not depend on
+       the order. When it runs short, the order decides which rows become
+       incomplete, as stated under Row lists.
    * - ``CLEAR`` and a readout
      - As stated for ``CLEAR``.
    * - ``CLOSE`` and a beat in the same cycle

@@ -1903,6 +1903,102 @@ module fbe_tb;
       check_rows(rows, "random rows");
     endtask
 
+    // SECOND RUN OF A NODE AT RUN 29
+    // A list of 27 runs ends in a node of one run, and a join in a full list
+    // of 30 runs empties half a node. A writer that kept such a node in place
+    // would store run 29 as the second run of the next node once the list
+    // reaches 29 runs. The contrast rows keep every node before run 29 full.
+    // Run k lies in window k at a place set by the row, so rows read back in
+    // turn differ at every run.
+    function automatic run_t window_run(int row, int k);
+      run_t run;
+      run.first = 128 * k + 16 + 3 * (row % 16);
+      run.last = run.first + 4 + (row + k) % 7;
+      return run;
+    endfunction
+
+    function automatic void push_window_runs(int row, int first, int last);
+      run_queue_t runs;
+      for (int k = first; k <= last; k++)
+        runs.push_back(window_run(row, k));
+      push_runs(row, runs, 0);
+    endfunction
+
+    // a run that fills the gap between runs k and k + 1, across the window edge
+    function automatic void push_bridge(int row, int k);
+      run_queue_t runs;
+      run_t run;
+      run.first = window_run(row, k).last + 1;
+      run.last = window_run(row, k + 1).first - 1;
+      runs.push_back(run);
+      push_runs(row, runs, 0);
+    endfunction
+
+    task automatic test_second_run();
+      init();
+      second_run_rows();
+    endtask
+
+    // Rows 600 to 623, which no other case of a run writes, so that the case can follow the readout case
+    task automatic second_run_rows();
+      int rows[$];
+
+      // first lists: 27 runs on rows 600 to 607, 30 on 610 to 614, 31 on 615,
+      // 28 without run 0 on 616, then the contrast rows
+      for (int row = 600; row < 608; row++)
+        push_window_runs(row, 0, 26);
+      for (int row = 610; row < 615; row++)
+        push_window_runs(row, 0, 29);
+      push_window_runs(615, 0, 30);
+      push_window_runs(616, 1, 28);
+      push_window_runs(620, 0, 27);
+      push_window_runs(621, 0, 27);
+      push_window_runs(622, 0, 25);
+      push_window_runs(623, 0, 28);
+      settle("second run, first lists");
+      for (int row = 600; row < 624; row++)
+        rows.push_back(row);
+      check_rows(rows, "second run, first lists");
+
+      // runs added above a node of one run
+      push_window_runs(600, 27, 28);
+      push_window_runs(601, 27, 29);
+      push_window_runs(602, 27, 27);
+      push_window_runs(603, 27, 31);
+      push_window_runs(604, 28, 28);
+      push_window_runs(605, 30, 31);
+      push_window_runs(606, 27, 27);
+      push_window_runs(607, 29, 30);
+
+      // joins below run 29 of a full list
+      push_bridge(610, 0);
+      push_bridge(611, 12);
+      push_bridge(612, 25);
+      push_bridge(613, 26);
+      push_bridge(614, 27);
+      push_bridge(615, 3);
+      push_bridge(615, 20);
+
+      // one run beneath the list
+      push_window_runs(616, 0, 0);
+
+      // contrast rows, every node before run 29 full
+      push_window_runs(620, 28, 29);
+      push_window_runs(621, 28, 28);
+      push_window_runs(622, 26, 28);
+      push_window_runs(623, 29, 29);
+      settle("second run, added runs");
+      check_rows(rows, "second run, added runs");
+
+      // a further burst on four of the rows
+      push_window_runs(602, 28, 28);
+      push_window_runs(606, 28, 29);
+      push_bridge(607, 4);
+      push_window_runs(616, 29, 29);
+      settle("second run, second step");
+      check_rows(rows, "second run, second step");
+    endtask
+
   endclass
 
   // MAIN
@@ -1945,7 +2041,10 @@ module fbe_tb;
       "workload": runner.test_workload();
       "short_burst": runner.test_short_burst();
       "overflow": runner.test_overflow();
-      "readout": runner.test_readout();
+      "readout": begin
+        runner.test_readout();
+        runner.second_run_rows();
+      end
       "clear": runner.test_clear();
       "framing": runner.test_framing();
       "rst": runner.test_rst();
@@ -1953,6 +2052,7 @@ module fbe_tb;
       "pool": runner.test_pool();
       "elastic": runner.test_elastic();
       "random": runner.test_random();
+      "second_run": runner.test_second_run();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("note: %0d beats accepted, %0d readouts checked, %0d cycles", accepted_total, readouts_done, cycle);

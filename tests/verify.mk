@@ -201,6 +201,39 @@ equiv_cases: $(BUILD)/synth.v
 	if [ $$status -ne 1 ]; then echo "equiv_swapped: exit $$status, expected 1"; exit 1; fi
 	@echo "equiv_swapped: found unequal as expected"
 
-verify_cases: scan_sim_cases reset_sim_cases lane_sim_cases latency_sim_cases current_check_cases equiv_cases
+# TOP-LEVEL TESTBENCH ON A CHANGED COPY
+# The readout run ends with the second-run case, lists of 28 to 32 runs read out after joins and added runs. The
+# case runs alone here, so that its own checks are seen to fail.
+$(VERIFY_BUILD)/bench/rtl.f: design.json
+	@mkdir -p $(dir $@)
+	printf '%s\n' $(VERIFY_RTL) $(VERIFY_SRAM_MODELS) $(VERIFY_BENCH) > $@
+
+# $(call bench_copy,NAME,PATCH) runs the second-run case on a changed copy of the RTL and keeps its log as
+# NAME/run.log.
+define bench_copy
+	$(call patched_rtl,$(VERIFY_BUILD)/$(1),$(2),$(VERIFY_BUILD)/bench/rtl.f)
+	$(call verify_sim,$(VERIFY_BUILD)/$(1)/rtl.f,fbe_tb,1,+test=second_run) > $(VERIFY_BUILD)/$(1)/run.log 2>&1 || true
+endef
+
+# A copy in which entry 29 of the readout buffer loads the second run of a node only when no node is taken
+bench_sim_cases: $(VERIFY_BUILD)/bench/rtl.f
+	$(call bench_copy,second_run_29,tests/cases/second_run_29.patch)
+	if grep -q '^BENCH PASS' $(VERIFY_BUILD)/second_run_29/run.log; then \
+	  echo "second_run_29: the second-run case passed on the copy"; exit 1; fi
+	$(call expect_lines,$(VERIFY_BUILD)/second_run_29/run.log,tests/cases/second_run_29.expect)
+	@echo "second_run_29: failed as expected"
+
+# The same change at entry 28. A node's second run lands there only when the node before holds one run, and a lane
+# writes a list two runs a node with only the last node ever holding one, so no test reaches it. This target fails
+# for as long as the case passes on the copy, and stands as a listed miss outside verify_cases.
+.PHONY: bench_sim_cases second_run_28
+second_run_28: $(VERIFY_BUILD)/bench/rtl.f
+	$(call bench_copy,second_run_28,tests/cases/second_run_28.patch)
+	if grep -q '^BENCH PASS' $(VERIFY_BUILD)/second_run_28/run.log; then \
+	  echo "second_run_28: MISS, the second-run case passed on the copy"; exit 1; fi
+	@echo "second_run_28: failed on the copy"
+
+verify_cases: scan_sim_cases reset_sim_cases lane_sim_cases latency_sim_cases current_check_cases equiv_cases \
+  bench_sim_cases
 
 .DEFAULT_GOAL := $(VERIFY_GOAL)
