@@ -7,9 +7,10 @@ with its long axis along the channel. Fail beats enter on the west edge, row
 lists leave on the east edge, the register port is on the north edge and the
 clock, resets and scan ports are at the centre of the south edge. What is seen
 at the ports and registers is given in the Tamandua-FBE interface note. The
-notes describe release 1.3 (tag ``v1.3``), which passed the whole sign-off
-and the project's own checks in run 036. Its die is smaller than release
-1.2's (4853.76 x 1213.38 um), so its pin table differs from that tag's.
+notes describe release 1.4 (tag ``v1.4``), which passed the whole sign-off
+and the project's own checks in run 039. Its outline, pins and views' ports
+are those of release 1.3; release 1.2's die was larger (4853.76 x 1213.38 um),
+so its pin table differs from that tag's.
 
 Outline and pins
 ----------------
@@ -123,12 +124,12 @@ corner, SRAM clock pins included.
 ===========  =======  ===================  ============  ===
 Clock        Corner   Insertion delay, ns  Skew, ns      Run
 ===========  =======  ===================  ============  ===
-``clk``      slow     2.370                0.533         036
-``clk``      typical  1.492                0.366         036
-``clk``      fast     1.022                0.273         036
-``cfg_clk``  slow     0.397                0.006         036
-``cfg_clk``  typical  0.245                0.004         036
-``cfg_clk``  fast     0.169                0.003         036
+``clk``      slow     2.367                0.533         039
+``clk``      typical  1.487                0.365         039
+``clk``      fast     1.019                0.272         039
+``cfg_clk``  slow     0.397                0.006         039
+``cfg_clk``  typical  0.245                0.004         039
+``cfg_clk``  fast     0.169                0.003         039
 ===========  =======  ===================  ============  ===
 
 Release 1.2 measured 2.270 ns and 0.552 ns at slow (run 028).
@@ -215,10 +216,11 @@ elsewhere, we regenerate the feed points and repeat the analysis.
 ==========================================  =====================================  ===
 Figure                                      Value                                  Run
 ==========================================  =====================================  ===
-Power on the testbench workload             60.3 mW (typical), 49.0 mW (slow)      036
-Static IR drop, worst rail                  0.083% (1.00 mV)                       036
-Feed points                                 960 VDD, 960 VSS                       036
-Grid current density                        all 1,541,848 segments and vias        036
+Power on the testbench workload             60.3 mW (typical)                      039
+Power on the testbench workload, slow       49.0 mW                                036
+Static IR drop, worst rail                  0.082% (0.99 mV)                       039
+Feed points                                 960 VDD, 960 VSS                       039
+Grid current density                        all 1,541,893 segments and vias        039
                                             within half the DC limit
 ==========================================  =====================================  ===
 
@@ -250,7 +252,10 @@ The views carry the tester line's long-life setup:
 * maximum transition of 1.0 ns on data and 0.5 ns on clock pins, which the
   chip must also meet on the nets that it drives into the block
 * clock trunks, from each clock root to the last buffer level, on Metal4 and
-  Metal5 at double width and spacing
+  Metal5 at double width (0.4 um) and double spacing (0.42 um to every other
+  net's shape, pin drops included). In release 1.4 every one of 1,306 trunk
+  nets holds both: 436,053 um of trunk wire, none off the layers or narrow,
+  and no spacing violation over 51,945 trunk shapes (run 039)
 * a power grid checked against half the technology LEF's DC current limits
 
 Views

@@ -49,4 +49,7 @@ Run   Netlist                     Stage      WNS (ns)  TNS (ns)   Hold      Over
 034   run 033, clean clone        sign-off   +0.110    0.000      +0.116    n/a       0    2.272       ``034_antenna_sram.rst``
 035   run 034, SRAM gate layer    ECO        +0.125    0.000      +0.117    n/a       0    n/a         ``034_antenna_sram.rst``
 036   release 1.3                 sign-off   +0.110    0.000      +0.116    n/a       0    2.272       ``036_signoff_1_3.rst``
+037   run 036, rerun by step      ECO        +0.125    0.000      +0.117    n/a       0    n/a         ``037_trunk_spacing.rst``
+038   run 036, trunk clearance    ECO        +0.119    0.000      +0.117    n/a       0    n/a         ``037_trunk_spacing.rst``
+039   release 1.4                 sign-off   +0.106    0.000      +0.116    n/a       0    2.272       ``039_signoff_1_4.rst``
 ====  ==========================  =========  ========  =========  ========  ========  ===  ==========  ===================================

@@ -20,47 +20,46 @@ are described in [doc/protocol_model.rst](doc/protocol_model.rst), and the run
 records are in [runs/](runs/index.rst). The placement by unit is in
 [doc/place_units.png](doc/place_units.png).
 
-**Status: release 1.3 (tag `v1.3`) is signed off.** It gates the merge unit's
-hold, touch and union stages again, times the layout with the views that
-sign-off reads, shrinks the outline to the gated design's cells, sizes the tree
-buffers that the SRAM clock taps slow, and counts the SRAM inputs' gates from
-Metal2 in antenna repair. Built from an empty folder by `make signoff` (run 036,
-commit ded84f9), it passes the sign-off command (SIGNOFF PASS, 29 checks,
-+0.110 ns setup, +0.116 ns hold) and all ten own checks, and its release run
-passed (`runs/release_1_3.rst`). Power on the workload is 60.3 mW at sign-off's
-typical corner and 49.0 mW at the slow corner, against release 1.2's 72.6 mW
-(typical). CI (`.ci/run`) passed 10 of 10 steps on commit ded84f9 in a fresh
-clone with an empty HOME, in 1,403 s at four threads (`runs/ci.rst`). Releases
-1.2, 1.1 and 1.0 are tags `v1.2`, `v1.1` and `v1.0`.
+**Status: release 1.4 (tag `v1.4`) is signed off.** It holds the trunk rule's
+double spacing at the trunks' pin drops, which the trunk check now measures, and
+adds a second-run case to the testbench's readout run. Built from an empty
+folder by `make signoff` (run 039, commit 2fe2199), it passes the sign-off
+command (SIGNOFF PASS, 29 checks, +0.106 ns setup, +0.116 ns hold) and all ten
+own checks, the trunk check with 0 spacing violations among them, and its
+release run passed (`runs/release_1_4.rst`). Power on the workload is 60.3 mW
+at sign-off's typical corner. CI (`.ci/run`) passed on commit 2fe2199 in a
+fresh clone with an empty HOME (`runs/ci.rst`). Releases 1.3 to 1.0 are tags
+`v1.3` to `v1.0`.
 
 ## Targets and results
 
-The figures come from run 036 (`runs/036_signoff_1_3.rst`): `make signoff
-SIGNOFF_ARGS=--record` on a clean clone of commit ded84f9, release 1.3's build
-inputs, built from an empty folder. Release 1.2's figures (run 028) are given
+The figures come from run 039 (`runs/039_signoff_1_4.rst`): `make signoff
+SIGNOFF_ARGS=--record` on a clean clone of commit 2fe2199, release 1.4's build
+inputs, built from an empty folder. Release 1.3's figures (run 036) are given
 beside them. The lane count was decided in run 002.
 
-| Target | Specification | Release 1.3 | Release 1.2 | Run, commit |
+| Target | Specification | Release 1.4 | Release 1.3 | Run, commit |
 |---|---|---|---|---|
-| Whole-row rate | at least 995 beats per 1,000 cycles | 998 | 998 | 036, ded84f9, bench `workload` |
-| Short-burst rate per lane | at least 142 | 180 (540 with 3 lanes) | 180 | 036, ded84f9, bench `short_burst` |
+| Whole-row rate | at least 995 beats per 1,000 cycles | 998 | 998 | 039, 2fe2199, bench `workload` |
+| Short-burst rate per lane | at least 142 | 180 (540 with 3 lanes) | 180 | 039, 2fe2199, bench `short_burst` |
 | Lane count | 2 to 6, at least 3 for the whole-row rate | 3 | 3 | 002 |
 | Latency, input port to the lane's merge port, without contention | at most 8 cycles | at most 7 cycles in every bench run | 7 | 018, 3380fc4, latency probe |
-| Cells | about 105,000 placed; the specification plans about 140,000 (section Size) | 101,532 synthesized, 131,347 placed | 107,258, 142,941 | 036, ded84f9, sign-off size and placement |
-| Setup, slow, 150 MHz, OCV and aging, both modes | no negative slack | +0.110 ns | +0.180 ns | 036, ded84f9, sign-off slack |
-| Hold, slow and fast, both modes | no negative slack | +0.116 ns | +0.125 ns | 036, ded84f9, sign-off slack |
-| Insertion delay, clk, every corner | at most 3.0 ns | 2.370 ns at slow, 1.492 ns at typical, 1.022 ns at fast | 2.270, 1.403, 0.958 ns | 036, ded84f9, clock tree check |
-| Skew, clk, every corner, SRAM pins included | at most 0.6 ns | 0.533 ns at slow, 0.366 ns at typical, 0.273 ns at fast | 0.552, 0.335, 0.234 ns | 036, ded84f9, clock tree check |
-| Trunks on Metal4 and Metal5 at double width | every trunk net | every one of 1,306 trunk nets: no piece off Metal4 and Metal5, none under double width | same, 1,229 nets | 036, ded84f9, trunk check |
-| Maximum transition | 1.0 ns data, 0.5 ns clock | met at every corner and mode | met | 036, ded84f9, sign-off electrical |
-| Outline | 4:1, die area 5.80 to 5.96 mm2 | 4823.04 x 1205.82 um, aspect 3.9998, 5.816 mm2 | 4853.76 x 1213.38 um, 5.889 mm2 | 036, ded84f9, sign-off goals |
-| Utilization | 63% | 62.21% | 63.57% | 036, ded84f9, floorplan check |
-| Pins | fixed, from the pin plan | 359 pins at their planned places, buses in bit order | same | 036, ded84f9, floorplan check |
-| Static IR drop | at most 3% per rail | 0.083% (1.00 mV), fed at the 200 um strap crossings | 0.082% | 036, ded84f9, sign-off ir |
-| Current density | half the technology LEF's DC limit | every one of 1,541,848 segments and vias within it | met | 036, ded84f9, current check on sign-off's currents |
-| Scan | full scan, at most 700 flops a chain | 30 + 1 chains, longest 636, shift simulation passes | same | 036, ded84f9 |
-| DRC and LVS | clean | clean (macros as black boxes) | clean | 036, ded84f9 |
-| Power | no target; release 1.3 aimed at most 62 mW | 60.3 mW on the workload at typical (14.9 mW of it in the clock), 49.0 mW at slow | 72.6 mW, 18.1 mW (typical) | 036, ded84f9, sign-off power; slow: `make power_slow` |
+| Cells | about 105,000 placed; the specification plans about 140,000 (section Size) | 101,532 synthesized, 131,344 placed | 101,532, 131,347 | 039, 2fe2199, sign-off size and placement |
+| Setup, slow, 150 MHz, OCV and aging, both modes | no negative slack | +0.106 ns | +0.110 ns | 039, 2fe2199, sign-off slack |
+| Hold, slow and fast, both modes | no negative slack | +0.116 ns | +0.116 ns | 039, 2fe2199, sign-off slack |
+| Insertion delay, clk, every corner | at most 3.0 ns | 2.367 ns at slow, 1.487 ns at typical, 1.019 ns at fast | 2.370, 1.492, 1.022 ns | 039, 2fe2199, clock tree check |
+| Skew, clk, every corner, SRAM pins included | at most 0.6 ns | 0.533 ns at slow, 0.365 ns at typical, 0.272 ns at fast | 0.533, 0.366, 0.273 ns | 039, 2fe2199, clock tree check |
+| Trunk width, Metal4 and Metal5 | double width (0.4 um) on every trunk net | every one of 1,306 trunk nets, 436,053 um: no piece off Metal4 and Metal5, none under double width | same, 436,058 um | 039, 2fe2199, trunk check |
+| Trunk spacing, Metal4 and Metal5 | double spacing (0.42 um) to every other net | 0 violations over 51,945 trunk shapes | 490 violations at pin drops, 0.275 to 0.356 um (measured in run 037) | 039, 2fe2199, trunk check |
+| Maximum transition | 1.0 ns data, 0.5 ns clock | met at every corner and mode | met | 039, 2fe2199, sign-off electrical |
+| Outline | 4:1, die area 5.80 to 5.96 mm2 | 4823.04 x 1205.82 um, aspect 3.9998, 5.816 mm2 | same | 039, 2fe2199, sign-off goals |
+| Utilization | 63% | 62.22% | 62.21% | 039, 2fe2199, floorplan check |
+| Pins | fixed, from the pin plan | 359 pins at their planned places, buses in bit order | same | 039, 2fe2199, floorplan check |
+| Static IR drop | at most 3% per rail | 0.082% (0.99 mV), fed at the 200 um strap crossings | 0.083% | 039, 2fe2199, sign-off ir |
+| Current density | half the technology LEF's DC limit | every one of 1,541,893 segments and vias within it | met | 039, 2fe2199, current check on sign-off's currents |
+| Scan | full scan, at most 700 flops a chain | 30 + 1 chains, longest 636, shift simulation passes | same | 039, 2fe2199 |
+| DRC and LVS | clean | clean (macros as black boxes) | clean | 039, 2fe2199 |
+| Power | no target; release 1.3 aimed at most 62 mW | 60.3 mW on the workload at typical (14.9 mW of it in the clock) | 60.3 mW, 14.9 mW; 49.0 mW at slow | 039, 2fe2199, sign-off power |
 
 Power and size by release, from sign-off's power on the workload (its typical
 corner, the testbench's `full_row` activity; release 1.3 also at the slow
@@ -71,6 +70,7 @@ corner, 49.0 mW, `make power_slow`) and its cell counts:
 | 1.1 | 023, 62ff4ae | 72.3 | 17.8 | 107,258 | 141,970 |
 | 1.2 | 028, 3b72ddc | 72.6 | 18.1 | 107,258 | 142,941 |
 | 1.3 | 036, ded84f9 | 60.3 | 14.9 | 101,532 | 131,347 |
+| 1.4 | 039, 2fe2199 | 60.3 | 14.9 | 101,532 | 131,344 |
 
 Each change of release 1.3 with its measured saving: the merge unit's gates
 took 8.9 mW from its registers and 3.7 mW from the clock tree (run 029); the
@@ -87,8 +87,9 @@ setup repair buffers stay, since they serve the fanout and slew limits (run
   0.6 ns). On the smaller outline an SRAM clock tap had hung on a one-strength
   tree buffer and delayed the 944 registers below it by 0.4 ns (run 032, 0.710
   ns); the tap pass now sizes such a driver up as it weighs each tap level (run
-  033). Setup is +0.110 ns against release 1.2's +0.180 ns, since the flow now
-  repairs to its own 0.05 ns margin with the views that sign-off reads.
+  033). Setup is +0.106 ns in release 1.4 (+0.110 ns in release 1.3) against
+  release 1.2's +0.180 ns, since the flow now repairs to its own 0.05 ns margin
+  with the views that sign-off reads.
 - The SRAM LEFs declare the inputs' gate areas at Metal3, and sign-off counts
   them from Metal2: one address net passed the flow's antenna check and failed
   sign-off's at 245 (run 034). The layout now reads copies with the gate areas
@@ -102,10 +103,14 @@ setup repair buffers stay, since they serve the fanout and slew limits (run
   flow now reads the platform's views that sign-off reads (run 030), and on
   run 032 it read setup +0.069 ns against sign-off's +0.108 ns, and in run
   036 +0.125 ns against +0.110 ns.
-- In the ECO's tap pass the signals near a resized tap are routed with the
-  trunks held as special nets, so those few signals keep the layer's own
-  spacing from the trunks, not the trunk rule's double spacing. Sign-off's
-  router check also holds nets with a non-default rule to the LEF's spacing.
+- The trunk check measures the trunk rule's spacing since release 1.4: every
+  trunk shape on Metal4 and Metal5 against every other net's shape at 0.42 um.
+  Release 1.3 had 490 violations, all where a trunk drops to a buffer's pin at
+  single width and the router held signals to the LEF's spacing only (run
+  037). Signals are now routed with rings of routing blockage round those pin
+  drops, and release 1.4 has none (runs 038 and 039). Sign-off's router check
+  holds nets with a non-default rule to the LEF's spacing, so the trunk check
+  is the only measure of the rule.
 - The registers of 61 clock gates still spread over 400 um from their centre
   (design review R3-4). Their gated trees cross in lane 1, where the trunk
   layers now carry them (`doc/trunk_place.png` shows the same window as in
@@ -130,14 +135,21 @@ setup repair buffers stay, since they serve the fanout and slew limits (run
   without contention in every run (`make latency_sim`, in CI); the largest figure
   is 7 cycles (run 018). DR-11 is closed.
 - Mutation testing catches 28 of 30 mutants over all modules and 17 of 20 in
-  control logic on release 1.3's RTL (runs 032 and 036), whose draw differs from run
-  018's. Four survivors change only the order in which requesters are served
-  (a bank's read and write masks, one of them never reset, and the free list's
-  allocation mask), which the interface note leaves free. One
+  control logic on release 1.4's RTL (run 039), the same draw as in release 1.3.
+  Four survivors change only the order in which requesters are served (a bank's
+  read and write masks, one of them never reset, and the free list's
+  allocation mask), which the interface note leaves free at each of them. One
   (`node_take` inverted in the readout buffer's second-run load of entry 28)
-  needs a row whose 29th run is the second run of a node after a half-filled
-  node, which the testbench, now held unchanged, does not make; it stays listed
-  as a miss of the testbench.
+  stays a listed miss. Entry 28 takes a node's second run only when the node
+  before it holds one run, and a lane writes every list two runs a node with
+  only its last node ever holding one, so no test through the ports reaches
+  it, and sign-off's proof, which cuts the SRAMs out, cannot show it harmless.
+  The readout run now ends with a second-run case (lists of 28 to 32 runs
+  after joins and added runs, every run compared with the reference model);
+  it fails on a copy with entry 29 changed (`make bench_sim_cases`) and passes
+  on one with entry 28 changed (`make second_run_28`, which fails for that
+  reason). Sign-off allows 12 bench runs, so the case runs inside the readout
+  run.
 - The lane testbench runs in CI (`make lane_sim`, 9 of 9 cases).
 - Flat timing across a hierarchy does not apply: the block is one flat level.
 
@@ -164,7 +176,12 @@ build that `make signoff` judged (`signoff/fbe_slow_power.toml`).
 
 `make trunk_survey` lists every piece that the trunk check counts at the
 trunk pass, after detailed routing and after the ECO, with its net, nearest pin
-and the shapes in its way (run 024).
+and the shapes in its way (run 024), and then traces the trunk check's spacing
+violations through the databases that the route and ECO stages write after
+each step (detailed routing, the mend of moved trunks, the tap pass, repair,
+the routed repair and the antenna rounds; run 037). `make clock_cases` shows
+the clock tree check and the trunk check failing on edited databases, a signal
+0.3 um beside a trunk among them.
 
 `make views` writes the GDS, the netlist with and without supply pins, the LEF
 abstract, SPEF at each corner, the resolved SDC of each mode at each corner and
