@@ -36,6 +36,10 @@ e9ceae6  8         8 of 8    1557       the build of run 015; commit 0a2029e,
 ded84f9  10        10 of 10  1403       SRAM gate areas at Metal2 and the
                                         ECO's antenna pass (run 036), beside
                                         run 036's build
+2fe2199  10        10 of 10  1661       release 1.4's trunk clearance and
+                                        second-run case (run 039), beside its
+                                        release run; a first try on the same
+                                        commit stopped when the disk filled
 =======  ========  ========  =========  =======================================
 
 Steps of the run on 9cdebb7, with their times in seconds:
