@@ -65,17 +65,18 @@ scan_sim_cases: $(SCAN_NETLIST)
 # The RTL run also judges the scan outputs, which the RTL ties low. In a netlist with stitched chains they come
 # from data flops, so netlist runs leave them out.
 RESET_NETLISTS ?= $(BUILD)/synth.v
+RESET_TB ?= tests/reset/reset_tb.sv
 
 $(VERIFY_BUILD)/reset/rtl.f: design.json
 	@mkdir -p $(dir $@)
-	printf '%s\n' $(VERIFY_RTL) $(VERIFY_SRAM_MODELS) tests/reset/reset_tb.sv > $@
+	printf '%s\n' $(VERIFY_RTL) $(VERIFY_SRAM_MODELS) $(RESET_TB) > $@
 
 reset_sim: $(VERIFY_BUILD)/reset/rtl.f $(RESET_NETLISTS)
 	$(call verify_sim,$<,reset_tb,1,) 2>&1 | tee $(VERIFY_BUILD)/reset/rtl.log
 	grep -q '^RESET PASS' $(VERIFY_BUILD)/reset/rtl.log
 	for netlist in $(RESET_NETLISTS); do \
 	  name=$$(basename $$netlist .v); \
-	  printf '%s\n' $$netlist $(VERIFY_SRAM_MODELS) tests/reset/reset_tb.sv > $(VERIFY_BUILD)/reset/$$name.f; \
+	  printf '%s\n' $$netlist $(VERIFY_SRAM_MODELS) $(RESET_TB) > $(VERIFY_BUILD)/reset/$$name.f; \
 	  $(call verify_sim,$(VERIFY_BUILD)/reset/$$name.f,reset_tb,1,+scan_out_free) 2>&1 \
 	    | tee $(VERIFY_BUILD)/reset/$$name.log; \
 	  grep -q '^RESET PASS' $(VERIFY_BUILD)/reset/$$name.log; \

@@ -1,0 +1,50 @@
+BUILD_ECO := build/eco/src
+ECO_STAMPS := build/eco/stamps
+ECO_CASES := build/eco/cases
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch eco/reset_tb.patch
+
+.PHONY: eco_sources eco_bench_cases
+
+# PATCHED SOURCES
+# The frozen RTL, testbenches and design.json are copied and patched. The copy of design.json names the patched
+# files, and every other key stays as it is.
+eco_sources: $(BUILD_ECO)/design.json
+
+$(ECO_STAMPS)/sources.md5: FORCE
+	$(call content_stamp,$(wildcard rtl/*.sv tb/*.sv tests/reset/*.sv) design.json $(ECO_PATCHES) eco/eco.mk,)
+
+$(BUILD_ECO)/design.json: $(ECO_STAMPS)/sources.md5
+	rm -rf $(BUILD_ECO)
+	mkdir -p $(BUILD_ECO)
+	cp -r rtl tb $(BUILD_ECO)/
+	mkdir -p $(BUILD_ECO)/tests
+	cp -r tests/reset $(BUILD_ECO)/tests/
+	for patch in $(ECO_PATCHES); do patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(BUILD_ECO) < $$patch; done
+	sed -E 's#"(rtl|tb)/#"$(BUILD_ECO)/\1/#g' design.json > $@.new
+	mv $@.new $@
+
+# ERROR CASES ON A CHANGED COPY
+# The error cases of the patched testbench run alone (+test=error_kinds), first on the patched RTL, where they must
+# pass, then on a copy in which the error flag ignores dropped bursts, where the dropped-burst case must fail.
+ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BUILD_ECO)/design.json"))["files"]))')
+ECO_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BUILD_ECO)/design.json"))["bench"]["files"]))')
+
+$(ECO_CASES)/rtl.f: $(BUILD_ECO)/design.json
+	@mkdir -p $(dir $@)
+	printf '%s\n' $(ECO_RTL) $(VERIFY_SRAM_MODELS) $(ECO_BENCH) > $@
+
+ECO_DROPPED := $(ECO_CASES)/error_dropped
+
+eco_bench_cases: $(ECO_CASES)/rtl.f
+	$(call verify_sim,$<,fbe_tb,1,+test=error_kinds) > $(ECO_CASES)/error_kinds.log 2>&1
+	grep -q '^BENCH PASS' $(ECO_CASES)/error_kinds.log
+	rm -rf $(ECO_DROPPED)
+	mkdir -p $(ECO_DROPPED)
+	cp -r $(BUILD_ECO)/rtl $(ECO_DROPPED)/
+	patch -s -p1 --fuzz=0 -d $(ECO_DROPPED) < tests/cases/eco_error_dropped.patch
+	sed 's|^$(BUILD_ECO)/rtl/|$(ECO_DROPPED)/rtl/|' $< > $(ECO_DROPPED)/rtl.f
+	$(call verify_sim,$(ECO_DROPPED)/rtl.f,fbe_tb,1,+test=error_kinds) > $(ECO_DROPPED)/run.log 2>&1 || true
+	if grep -q '^BENCH PASS' $(ECO_DROPPED)/run.log; then \
+	  echo "eco_error_dropped: the error cases passed on the copy"; exit 1; fi
+	$(call expect_lines,$(ECO_DROPPED)/run.log,tests/cases/eco_error_dropped.expect)
+	@echo "eco_error_dropped: failed as expected"
