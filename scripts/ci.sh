@@ -56,6 +56,15 @@ gate_case() {
 }
 
 # FUNCTION
+# The metal-only change's function checks run on the patched copies beside the other steps, and count at the end.
+eco_function() {
+  make eco_sources && make eco_bench_cases && \
+    signoff run signoff/fbe_metal_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_eco_function
+}
+eco_function > "$logs/eco_function.log" 2>&1 &
+eco_pid=$!
+eco_start=$SECONDS
+
 step function signoff run signoff/fbe.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
 
 # LANE TESTBENCH AND LATENCY PROBE
@@ -74,6 +83,16 @@ step equivalence make equiv NETLIST=build/verif/netlist/final.v
 
 # EARLY SIGN-OFF ON THE PLACED DESIGN
 step early signoff run signoff/fbe.toml --early build/fbe/4_place.def --out build/signoff/ci_early
+
+# METAL-ONLY CHANGE, FUNCTION
+if wait "$eco_pid"; then
+  passed=$((passed + 1))
+  echo "PASS  eco_function (done $((SECONDS - eco_start)) s after its start)"
+else
+  failed=$((failed + 1))
+  echo "FAIL  eco_function, see $logs/eco_function.log"
+  tail -n 15 "$logs/eco_function.log" | sed 's/^/      /'
+fi
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -10,8 +10,8 @@ gds = "build/fbe_eco/final.gds"
 [frozen]
 start = "build/fbe/final.def"
 keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Metal1", "Metal4", "Metal5", "TopMetal1", "TopMetal2", "Via3", "Via4", "TopVia1", "TopVia2"]
-reason = "release 1.4's base layers are held as made; the change is wired from the placed spare cells on Metal2, Metal3, Via1 and Via2"
+layers = ["Metal4", "Metal5", "TopMetal1", "TopMetal2", "Via3", "Via4", "TopVia1", "TopVia2"]
+reason = "release 1.4's base layers are held as made; the change is wired from the placed spare cells on Metal1 to Metal3 with Via1 and Via2"
 
 # No cell of the start is added, removed, moved or resized
 [[goal]]
