@@ -190,7 +190,7 @@ Registers
    * - 0x000
      - ``ID``
      - RO
-     - 0x4642_4501
+     - 0x4642_4502 from release 1.5, 0x4642_4501 in releases 1.0 to 1.4
    * - 0x004
      - ``STATUS``
      - RO
@@ -261,9 +261,19 @@ The counters are 32 bits wide, wrap, and are cleared by ``rst_n`` and by
    * - 4
      - ``CLEAR_BUSY``
      - A clear is waiting or in progress.
+   * - 5
+     - ``ERROR``
+     - From release 1.5 (reads 0 before). Set in the cycle in which
+       ``ROW_ERRORS``, ``INDEX_ERRORS``, ``INCOMPLETE_ROWS`` or
+       ``DROPPED_BURSTS`` counts, and held. Cleared with the counters by
+       ``rst_n`` and by ``CLEAR``, which wins over a count in the same cycle.
+       ``cfg_rst_n`` alone leaves it. Until a counter wraps it reads 1 exactly
+       when one of the four counters is not zero.
    * - 10:8
      - ``LANES``
      - Number of merge lanes.
+
+``STATUS`` bits that the table does not list read 0.
 
 Commands
 --------

@@ -33,7 +33,7 @@ proc eco_move_iterm {iterm net} {
 
 # Nearest point of a net's wire on the layers to (px py): {layer x y width {segment box}}. The point lies on a
 # track of the layer in both directions, since a port off the tracks has no access point (DRT-0073).
-proc eco_nearest_wire_point {net px py layers} {
+proc eco_nearest_wire_point {net px py layers {end_margin 0}} {
   set best ""
   set shapes [odb::dbWireShapeItr]
   set shape [odb::dbShape]
@@ -45,8 +45,10 @@ proc eco_nearest_wire_point {net px py layers} {
     set layer [[$shape getTechLayer] getName]
     set width [expr {min([$shape getDX], [$shape getDY])}]
     set half [expr {$width / 2}]
-    set x [eco_track_within $layer $px [expr {[$shape xMin] + $half}] [expr {[$shape xMax] - $half}] 1]
-    set y [eco_track_within $layer $py [expr {[$shape yMin] + $half}] [expr {[$shape yMax] - $half}] 0]
+    set margin [expr {[$shape getDX] > [$shape getDY] ? $end_margin : 0}]
+    set x [eco_track_within $layer $px [expr {[$shape xMin] + $half + $margin}] [expr {[$shape xMax] - $half - $margin}] 1]
+    set margin [expr {[$shape getDX] > [$shape getDY] ? 0 : $end_margin}]
+    set y [eco_track_within $layer $py [expr {[$shape yMin] + $half + $margin}] [expr {[$shape yMax] - $half - $margin}] 0]
     if {$x eq "" || $y eq ""} {
       continue
     }
@@ -94,7 +96,12 @@ proc eco_temp_port {temp real iterm layers} {
   set box [$iterm getBBox]
   set px [expr {([$box xMin] + [$box xMax]) / 2}]
   set py [expr {([$box yMin] + [$box yMax]) / 2}]
-  set found [eco_nearest_wire_point $real $px $py $layers]
+  # A port within a micron of a wire's end or turn left a Metal2 notch of 0.2 um beside a pin's vias (run 040), so
+  # the port keeps that far from them where the net's wire allows.
+  set found [eco_nearest_wire_point $real $px $py $layers [dbu 1.0]]
+  if {$found eq ""} {
+    set found [eco_nearest_wire_point $real $px $py $layers]
+  }
   if {$found eq ""} {
     error "[$real getName] has no wire on $layers"
   }
