@@ -258,6 +258,34 @@ The views carry the tester line's long-life setup:
   and no spacing violation over 51,945 trunk shapes (run 039)
 * a power grid checked against half the technology LEF's DC current limits
 
+Revisions
+---------
+
+Release 1.5 is a metal-only change of release 1.4. Its base layers, every cell
+with its place and orientation, the fill, the outline, the pins and the clock
+tree are release 1.4's, which sign-off's frozen check holds against release
+1.4's database (run 041).
+
+============================  ========================  ==========================================
+Item                          Release 1.4               Release 1.5
+============================  ========================  ==========================================
+``ID``                        0x4642_4501               0x4642_4502
+``STATUS`` bit 5              reads 0                   ``ERROR``, set by any count of the four
+                                                        error counters, cleared with them
+Changed masks                 (base)                    Metal1 (Via1 landings only), Via1, Metal2,
+                                                        Via2, Metal3
+Unchanged masks               (base)                    every base layer, Via3, Metal4, Via4,
+                                                        Metal5, TopVia1, TopMetal1, TopVia2,
+                                                        TopMetal2
+Scan chains                   30 + 1, longest 636       chain 2 takes the error register and grows
+                                                        from 635 to 636 flops; longest 636
+Views                         from release 1.4's        written again from the changed database by
+                              database                  ``make views``
+============================  ========================  ==========================================
+
+The chip's scan patterns must take the chain file of release 1.5, since chain 2
+has one flop more. Every view is written again from the changed database.
+
 Views
 -----
 
