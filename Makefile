@@ -354,7 +354,8 @@ include eco/eco.mk
 # Release 1.5 on release 1.4's routed database: the patched RTL is synthesized for equivalence, the nets that the
 # change reads are found on the start's netlist, and flow/metal_eco.tcl wires the change from the spare cells on
 # Metal2 and Metal3. The changed layout has a build folder of its own, with the long-life LEF and the SRAM LEFs of
-# the start, on which the checks run with STAGES=off.
+# the start, on which the checks run with STAGES=off. The proofs of its netlists take the start's synthesis stages
+# as hints, since every cell but the spares comes from that synthesis.
 ECO_LAYOUT := build/fbe_eco
 ifneq ($(STAGES),off)
 ECO_LIBERTY := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -378,6 +379,7 @@ $(ECO_LAYOUT)/6_1_eco.odb $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v $(ECO_LA
 	@mkdir -p $(ECO_LAYOUT)/logs $(ECO_LAYOUT)/reports
 	ln -sfn $(abspath $(BUILD)/long_life) $(ECO_LAYOUT)/long_life
 	ln -sfn $(abspath $(BUILD)/sram_lef) $(ECO_LAYOUT)/sram_lef
+	ln -sfn $(abspath $(BUILD)/synth_stages) $(ECO_LAYOUT)/synth_stages
 	ECO_START=$(BUILD)/6_1_eco.odb ECO_START_CHAINS=$(BUILD)/scan_chains.txt ECO_NETS=$(ECO_LAYOUT)/nets.tsv \
 	  $(call layout_run_in,$(ECO_LAYOUT),flow/metal_eco.tcl,metal_eco)
 	test -s $(ECO_LAYOUT)/final.def

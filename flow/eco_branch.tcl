@@ -119,8 +119,10 @@ proc eco_temp_port {temp real iterm layers} {
 
 # Edits are {instance pin net} triples; a net that does not exist is created. Returns the count of the router's
 # violations in drc_report, less those that each temporary port makes with its real net's wire while they are
-# apart.
-proc eco_connect_loads {edits bottom_layer top_layer drc_report {port_layers {Metal2 Metal3}}} {
+# apart. Each net named in spaced_nets is routed under the non-default rule spaced_rule (its branch, where it keeps
+# its wire), and the rule is taken off again once the branch is drawn.
+proc eco_connect_loads {edits bottom_layer top_layer drc_report {port_layers {Metal2 Metal3}} {spaced_nets {}}
+                        {spaced_rule ""}} {
   set block [block]
   set min_layer [$block getMinRoutingLayer]
   set max_layer [$block getMaxRoutingLayer]
@@ -176,6 +178,20 @@ proc eco_connect_loads {edits bottom_layer top_layer drc_report {port_layers {Me
     dict set branches $name [list $real $temp $port [linsert $loads end $iterm]]
   }
 
+  # Nets under the spaced rule
+  set ruled {}
+  foreach name $spaced_nets {
+    if {[dict exists $branches $name]} {
+      set net [lindex [dict get $branches $name] 1]
+    } elseif {[dict exists $routed $name]} {
+      set net [$block findNet $name]
+    } else {
+      error "eco_connect_loads: $name is not routed here"
+    }
+    $net setNonDefaultRule [$block findNonDefaultRule $spaced_rule]
+    lappend ruled $net
+  }
+
   # Route with every other net held
   set set_aside {}
   foreach net [$block getNets] {
@@ -194,6 +210,9 @@ proc eco_connect_loads {edits bottom_layer top_layer drc_report {port_layers {Me
   } message]
   foreach net $set_aside {
     $net clearSpecial
+  }
+  foreach net $ruled {
+    $net setNonDefaultRule "NULL"
   }
   $block setMinRoutingLayer $min_layer
   $block setMaxRoutingLayer $max_layer

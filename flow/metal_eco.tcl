@@ -282,10 +282,30 @@ foreach edit $edits {
   report_line $report "connect [join $edit { }]"
 }
 
+# SPACED NETS
+# Each branch from the register port to the spares runs about 400 um, and a one-strength driver there holds the
+# slew limit of 1.0 ns at the slow corner only narrowly. Bit 1's read data net (a one-strength o21ai) reached
+# 1.059 ns at the layer's own spacing (run 042), most of its load being coupling to the wires beside it, so it is
+# routed at twice the layer's spacing on Metal2 and Metal3, as is the ID select, which the flow's timer read at
+# 1.01 ns. Bit 5's read data net keeps the layer's spacing: spaced, its branch found no free column to cluster 1
+# and took a 110 um detour to 1.035 ns, against 0.972 ns unspaced (run 043).
+set spaced_functions {read_data_1 id_select}
+if {[[block] findNonDefaultRule fbe_eco_spaced] eq "NULL"} {
+  create_ndr -name fbe_eco_spaced -width {Metal1:Metal3 *1 Metal4:Metal5 *1 TopMetal1:TopMetal2 *1} \
+    -spacing {Metal1 *1 Metal2:Metal3 *2 Metal4:Metal5 *1 TopMetal1:TopMetal2 *1}
+}
+set spaced {}
+foreach function $spaced_functions {
+  set net [[block] findNet [found $function]]
+  lappend spaced [$net getName]
+  report_line $report "spaced: $function, [found $function], routed at twice the spacing on Metal2 and Metal3"
+}
+
 # ROUTE
 # Metal2 and Metal3 only, every other net held. Each temporary port shorts its real net's held wire until the
 # branch is merged, which the router counts and eco_connect_loads takes off.
-set violations [eco_connect_loads $edits Metal2 Metal3 $report_dir/metal_eco_drc.rpt]
+set violations [eco_connect_loads $edits Metal2 Metal3 $report_dir/metal_eco_drc.rpt {Metal2 Metal3} $spaced \
+  fbe_eco_spaced]
 report_line $report "router violations beyond the temporary ports: $violations"
 if {$violations} {
   error "metal_eco: $violations router violations"

@@ -49,7 +49,7 @@ step floorplan_and_scan make floorplan_check "${changed[@]}"
 step scan_shift make scan_sim "${changed[@]}" SCAN_NETLIST=build/verif_eco/netlist/final.v
 step reset make reset_sim "${changed[@]}" VERIFY_RTL="$eco_rtl" RESET_TB=build/eco/src/tests/reset/reset_tb.sv \
   RESET_NETLISTS="build/fbe_eco/synth.v build/verif_eco/netlist/final.v"
-step views make views "${changed[@]}" LAYOUT_THREADS="$threads"
+step views make views "${changed[@]}" LAYOUT_THREADS="$threads" VERIFY_RTL="$eco_rtl"
 
 echo "signoff: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
