@@ -390,12 +390,25 @@ $(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.def flow/gds.py
 	  | tee $(ECO_LAYOUT)/logs/7_gds.log
 	test -s $@
 
+# HAND-OFF VIEWS
+# make views writes the views of the released layout, the metal-only change's, and make views_start those of its
+# start. The change's views are proved against the patched RTL.
+.PHONY: views views_start
+views: $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/synth.v
+	$(MAKE) views_here BUILD=$(ECO_LAYOUT) STAGES=off VERIFY_BUILD=build/verif_eco \
+	  VERIFY_RTL="$(ECO_SOURCES)" LAYOUT_THREADS=$(LAYOUT_THREADS)
+
+views_start: views_here
+
 # Slack of the new paths in every scene of the flow
 eco_paths: $(ECO_LAYOUT)/6_1_eco.odb
 	CHECK_DB=$(ECO_LAYOUT)/6_1_eco.odb ECO_PATHS=$(ECO_LAYOUT)/reports/metal_eco_paths.txt \
 	  $(call layout_run_in,$(ECO_LAYOUT),scripts/eco_paths.tcl,eco_paths)
 	cat $(ECO_LAYOUT)/reports/metal_eco_paths.txt
 
+else
+.PHONY: views
+views: views_here
 endif
 
 include flow/views.mk

@@ -1,12 +1,13 @@
-# Slack of the metal-only change's new paths in every scene of the flow, on extracted routes: setup and hold through
-# each new net. Reads CHECK_DB and writes ECO_PATHS.
+# Slack of the metal-only change's new paths in both modes at the slow, typical and fast corners, on extracted
+# routes: setup and hold through each new net. Reads CHECK_DB and writes ECO_PATHS.
 source [file join [file dirname [info script]] .. flow common.tcl]
 source [file join [file dirname [info script]] .. flow corners.tcl]
 
 set database [setting_from_env CHECK_DB $build_dir/6_1_eco.odb]
 set output [setting_from_env ECO_PATHS $report_dir/metal_eco_paths.txt]
 set ::clock_tree_built 1
-read_scenes $database $repair_scenes
+set eco_scenes {func slow func typical func fast shift slow shift typical shift fast}
+read_scenes $database $eco_scenes
 extract_routes [file rootname $output].spef
 set channel [open $output w]
 set nets [lsort [lmap net [[block] getNets] {expr {[string match eco_* [$net getName]] ? [$net getName] : [continue]}}]]
@@ -15,7 +16,7 @@ if {![llength $nets]} {
   exit 1
 }
 foreach net $nets {
-  foreach {mode corner} $repair_scenes {
+  foreach {mode corner} $eco_scenes {
     foreach delay {max min} {
       set paths [find_timing_paths -path_delay $delay -through [get_nets $net] -scenes ${mode}_$corner]
       if {![llength $paths]} {
@@ -30,7 +31,7 @@ foreach net $nets {
 }
 
 # Slew, capacitance and fanout limits of the whole design in each scene, since the new branches load old drivers
-foreach {mode corner} $repair_scenes {
+foreach {mode corner} $eco_scenes {
   sta::with_output_to_variable text {
     report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes ${mode}_$corner
   }
