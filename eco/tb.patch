@@ -88,7 +88,7 @@
        idle_mark = model.seq;
        for (int k = readouts.size() - 1; k >= 0; k--)
          if (readouts[k].acked)
-@@ -1999,6 +2033,209 @@
+@@ -1999,6 +2033,244 @@
        check_rows(rows, "second run, second step");
      endtask
  
@@ -287,18 +287,53 @@
 +      check_error("after cfg_rst_n with ERROR set");
 +    endtask
 +
++    // ERROR AGAINST A CLEAR
++    // Every beat of the stream breaks the burst before it, by its row or by
++    // its index, so that an error counts every few cycles while a CLEAR takes
++    // effect. At each step the stream starts one clk cycle later against
++    // cfg_clk, which moves the clear across the error counts until one meets
++    // it. The beats left at the acknowledge are withdrawn, so that none is
++    // taken after the sweep. ERROR must then read 0, as every counter does.
++    task automatic error_clear_meet();
++      logic [31:0] status;
++      longint start;
++      error_start("error against a CLEAR, start");
++      for (int offset = 0; offset < 9; offset++) begin
++        string where = $sformatf("error against a CLEAR, offset %0d", offset);
++        @(negedge cfg_clk);
++        wait_cycles(offset);
++        start = accepted_total;
++        for (int k = 0; k < 12; k++) begin
++          push_beat(900 + k % 2, 4, bits(k, k + 2), 0);
++          push_beat(900 + k % 2, 2, bits(k + 8, k + 9), 0);
++        end
++        clear_bitmap();
++        flush_input();
++        // the first beat opens a burst and every later one gives an error
++        if (accepted_total - start < 3)
++          fail($sformatf("%s: only %0d beats were taken before the CLEAR", where, accepted_total - start));
++        if (model.error_flag)
++          fail({where, ": the model kept an error across the CLEAR"});
++        status_at_once({where, ", at once after CLEAR"}, status);
++        check_equal({where, ", at once after CLEAR: STATUS.ERROR"}, status[STATUS_ERROR], 0);
++        settle(where);
++        check_error(where);
++      end
++    endtask
++
 +    task automatic test_error_kinds();
 +      init();
 +      error_row_alone();
 +      error_index_alone();
 +      error_incomplete_alone();
 +      error_dropped_alone();
++      error_clear_meet();
 +    endtask
 +
    endclass
  
    // MAIN
-@@ -2038,21 +2275,41 @@
+@@ -2038,21 +2310,48 @@
      $display("note: test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
      runner = new();
      case (test_name)
@@ -317,11 +352,15 @@
          runner.test_readout();
          runner.second_run_rows();
        end
-       "clear": runner.test_clear();
+-      "clear": runner.test_clear();
 -      "framing": runner.test_framing();
 -      "rst": runner.test_rst();
 -      "cfg_rst": runner.test_cfg_rst();
 -      "pool": runner.test_pool();
++      "clear": begin
++        runner.test_clear();
++        runner.error_clear_meet();
++      end
 +      "framing": begin
 +        runner.test_framing();
 +        runner.error_row_alone();
@@ -343,6 +382,10 @@
        "random": runner.test_random();
        "second_run": runner.test_second_run();
 +      "error_kinds": runner.test_error_kinds();
++      "error_clear_meet": begin
++        runner.init();
++        runner.error_clear_meet();
++      end
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      $display("note: %0d beats accepted, %0d readouts checked, %0d cycles", accepted_total, readouts_done, cycle);
