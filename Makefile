@@ -360,7 +360,7 @@ ECO_LAYOUT := build/fbe_eco
 ifneq ($(STAGES),off)
 ECO_LIBERTY := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 ECO_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BUILD_ECO)/design.json"))["files"]))')
-.PHONY: metal_eco eco_paths eco_checks
+.PHONY: metal_eco eco_paths eco_checks eco_picture
 
 metal_eco: $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/synth.v
 
@@ -399,6 +399,16 @@ views: $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/synth.v
 	  VERIFY_RTL="$(ECO_SOURCES)" LAYOUT_THREADS=$(LAYOUT_THREADS)
 
 views_start: views_here
+
+# CHANGE PICTURE
+# doc/eco_place.png shows the change's nets and the read data nets that it routed again, from the register port
+# (top left) to spare clusters 1 and 3, over the placed cells, in a window of 540 x 300 um.
+ECO_PICTURE_AREA ?= 880 730 1420 1030
+ECO_PICTURE_NETS ?= eco_* u_regs._1020_ u_regs._0938_ u_regs._0862_
+eco_picture: $(ECO_LAYOUT)/final.def
+	FLOW_BUILD=$(ECO_LAYOUT) PICTURE_AREA='$(ECO_PICTURE_AREA)' PICTURE_NETS='$(ECO_PICTURE_NETS)' \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash flow/eco_picture.tcl
+	convert $(ECO_LAYOUT)/eco_place.png -resize 800x doc/eco_place.png
 
 # Slack of the new paths in every scene of the flow
 eco_paths: $(ECO_LAYOUT)/6_1_eco.odb
