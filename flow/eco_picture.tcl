@@ -1,16 +1,11 @@
-source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] read_layout.tcl]
 
 set def_file [setting_from_env PICTURE_DEF $build_dir/final.def]
 set image_file [setting_from_env PICTURE_FILE $build_dir/eco_place.png]
 set area [setting_from_env PICTURE_AREA ""]
 set nets [setting_from_env PICTURE_NETS ""]
 
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $sram_lefs {
-  read_lef $lef
-}
-read_def $def_file
+read_layout $def_file
 
 # The metal-only change round the register port and spare clusters 1 and 3: the change's nets highlighted over
 # the placed cells, without the other nets, Metal1 and the top metals. Selection needs the GUI, so the script ends

@@ -1,14 +1,9 @@
-source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] read_layout.tcl]
 
 set def_file [setting_from_env PICTURE_DEF $build_dir/final.def]
 set image_file [setting_from_env PICTURE_FILE $build_dir/layout.png]
 
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $sram_lefs {
-  read_lef $lef
-}
-read_def $def_file
+read_layout $def_file
 
 # About 1,600 pixels across the outline. The power stripes on TopMetal1 would cover the whole core, and fill cells
 # and instance names add only noise at this size.

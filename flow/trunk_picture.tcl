@@ -1,16 +1,11 @@
-source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] read_layout.tcl]
 
 set def_file [setting_from_env PICTURE_DEF $build_dir/final.def]
 set image_file [setting_from_env PICTURE_FILE $build_dir/trunk_place.png]
 set net_name [setting_from_env PICTURE_NET ""]
 set area [setting_from_env PICTURE_AREA ""]
 
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $sram_lefs {
-  read_lef $lef
-}
-read_def $def_file
+read_layout $def_file
 
 # One place where a trunk net leaves Metal4 and Metal5: clock nets alone, without Metal1, fill and the supply
 # stripes, so that the trunk wires and their steps onto the lower layers show.
