@@ -19,3 +19,23 @@ fbe,short_burst_rate_per_lane,180
 fbe,synth_cells,101532
 fbe,timed_endpoints,80863
 fbe,wire_length_um,9.6174e+06
+fbe_metal_eco,bench_elastic_beats_before_stall,423
+fbe_metal_eco,bench_elastic_stall_cycles,2739
+fbe_metal_eco,bench_full_row_rate,998
+fbe_metal_eco,bench_lanes,3
+fbe_metal_eco,bench_short_burst_rate,540
+fbe_metal_eco,bench_sweep_cycles,259
+fbe_metal_eco,cell_area_um2,2.27168e+06
+fbe_metal_eco,core_area_um2,5.71993e+06
+fbe_metal_eco,die_area_um2,5.81572e+06
+fbe_metal_eco,excepted_endpoints,348
+fbe_metal_eco,exceptions,16
+fbe_metal_eco,hold_slack_ns,0.116413
+fbe_metal_eco,max_delays_ns,6
+fbe_metal_eco,period_ns,6.666
+fbe_metal_eco,power_mw,60.2277
+fbe_metal_eco,setup_slack_ns,0.10583
+fbe_metal_eco,short_burst_rate_per_lane,180
+fbe_metal_eco,synth_cells,101477
+fbe_metal_eco,timed_endpoints,80868
+fbe_metal_eco,wire_length_um,9.6302e+06
