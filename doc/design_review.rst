@@ -76,33 +76,34 @@ R4-2   medium    The ECO's 45% slew margin rests on one net      The flow times 
                  and buffers every data net that the flow puts   resistance; the ECO keeps 10%                   1.055 on 3,000 pins); sign-off
                  above 0.55 ns                                                                                   ``electrical``, run 028
 R5-1   high      ``dp_clear`` found only by a synthesized name;  Found by the register's name as its output      Sign-off ``equiv`` and ``rtl`` on the
-                 a next-state net would clear ``ERROR`` one      net (``u_regs._0001_`` is ``dp_clear``'s Q);    changed layout (run 040)
+                 a next-state net would clear ``ERROR`` one      net (``u_regs._0001_`` is ``dp_clear``'s Q);    changed layout (run 044)
                  cycle early                                     equivalence compares each register's next
                                                                  state with the patched RTL
 R5-2   high      Nets routed again whole may change Metal1,      New wire only on Metal2 and Metal3; Metal1      Sign-off ``frozen`` with Metal4,
                  Metal4 or Via3; the plan's masks are not        changes only by new Via1 landings and is among  Metal5, the top metals and Via3 to
-                 checked                                         the changed masks                               TopVia2 held (run 040)
+                 checked                                         the changed masks                               TopVia2 held (run 044)
 R5-3   high      Old drivers gain 300 to 700 um branches;        Nets chosen by drive and fanout; the whole      Sign-off ``electrical`` and ``slack``
-                 slew, load and fanout are not shown, nor        design's limits are judged; bit 1's read data   (run 040); ``signoff/pending`` row
-                 recovery on the new register                    net stays 13 ps over the slew limit             for the one slew miss
+                 slew, load and fanout are not shown, nor        design's limits are judged; bit 1's read data   (run 042: 1.059 ns; run 044: worst
+                 recovery on the new register                    net and the ID select at twice the spacing      0.972 ns, recovery met)
 R5-4   high      cfg_clk to clk paths through the new gates      They stay under the 6 ns crossing budget of     Sign-off ``slack`` and ``crossings``
-                 fall under the crossing budget                  the register port                               (run 040)
+                 fall under the crossing budget                  the register port                               (run 044)
 R5-5   medium    Shift scenes repeat the functional figures      The flow's scenes time both modes at the same   Sign-off ``slack``, both modes at
-                                                                 clock period; sign-off judges each mode with    every corner (run 040)
+                                                                 clock period; sign-off judges each mode with    every corner (run 044)
                                                                  its own constraints
 R5-6   medium    The spare flop's clock may be tied or gated     Its clock pin joined ``clk`` at placement and   Clock tree check on the changed
-                                                                 is a sink of the ungated tree                   layout: 19,136 sinks (run 040)
+                                                                 is a sink of the ungated tree                   layout: 19,136 sinks (run 044)
 R5-7   medium    Error gates spread over two far clusters;       A gate goes into the cluster of the gate        Sign-off ``antenna`` on the changed
-                 antenna risk on long branches                   before it; seven of the eight error gates       layout (run 040)
+                 antenna risk on long branches                   before it; seven of the eight error gates       layout (run 044)
                                                                  share cluster 3
-R5-8   medium    DRC, LVS and density of the changed layout      Judged on its merged GDS                        Sign-off ``drc`` and ``lvs`` (run 040)
+R5-8   medium    DRC, LVS and density of the changed layout      Judged on its merged GDS                        Sign-off ``drc`` and ``lvs`` (run 044)
 R5-9   medium    Error cases missing from the plan               Patched testbench: each error kind alone,       ``framing``, ``pool``, ``overflow``,
                                                                  resets in mid-traffic, STATUS in the first      ``rst``, ``cfg_rst``, ``workload``;
-                                                                 cycle after each reset, ID; a count and a       ``make eco_bench_cases``
-                                                                 clear in one cycle is not isolated
+                                                                 cycle after each reset, ID; a count and a       ``make eco_bench_cases``; ``clear``
+                                                                 CLEAR meeting in one cycle, swept over nine     and ``error_clear_meet``; ``make
+                                                                 offsets                                         eco_mutants``
 R5-10  low       Scan link and enable not named                  Named in the plan; chain file written again     Scan shift simulation on the changed
-                                                                                                                 netlist (run 040)
+                                                                                                                 netlist (run 044)
 R5-11  low       Polarity rule and the chosen nets disagree      Functions are named with the polarity needed    Specification, section Release 1.5
 R5-12  low       Tie cells left without loads                    Left in place, since no cell may go             Sign-off ``structure`` and ``lvs``
-                                                                                                                 (run 040)
+                                                                                                                 (run 044)
 =====  ========  ==============================================  ==============================================  ======================================

@@ -7,9 +7,10 @@ with its long axis along the channel. Fail beats enter on the west edge, row
 lists leave on the east edge, the register port is on the north edge and the
 clock, resets and scan ports are at the centre of the south edge. What is seen
 at the ports and registers is given in the Tamandua-FBE interface note. The
-notes describe release 1.4 (tag ``v1.4``), which passed the whole sign-off
-and the project's own checks in run 039. Its outline, pins and views' ports
-are those of release 1.3; release 1.2's die was larger (4853.76 x 1213.38 um),
+notes describe release 1.5, a metal-only change of release 1.4 (tag ``v1.4``),
+which passed the whole sign-off under its frozen start and the project's own
+checks in run 044 (section Revisions gives what changed). Its outline, pins and
+views' ports are those of releases 1.4 and 1.3; release 1.2's die was larger (4853.76 x 1213.38 um),
 so its pin table differs from that tag's.
 
 Outline and pins
@@ -253,9 +254,9 @@ The views carry the tester line's long-life setup:
   chip must also meet on the nets that it drives into the block
 * clock trunks, from each clock root to the last buffer level, on Metal4 and
   Metal5 at double width (0.4 um) and double spacing (0.42 um to every other
-  net's shape, pin drops included). In release 1.4 every one of 1,306 trunk
+  net's shape, pin drops included). In releases 1.4 and 1.5 every one of 1,306 trunk
   nets holds both: 436,053 um of trunk wire, none off the layers or narrow,
-  and no spacing violation over 51,945 trunk shapes (run 039)
+  and no spacing violation over 51,945 trunk shapes (runs 039 and 044)
 * a power grid checked against half the technology LEF's DC current limits
 
 Revisions
@@ -264,7 +265,7 @@ Revisions
 Release 1.5 is a metal-only change of release 1.4. Its base layers, every cell
 with its place and orientation, the fill, the outline, the pins and the clock
 tree are release 1.4's, which sign-off's frozen check holds against release
-1.4's database (run 041).
+1.4's database (run 044).
 
 ============================  ========================  ==========================================
 Item                          Release 1.4               Release 1.5
@@ -289,8 +290,9 @@ has one flop more. Every view is written again from the changed database.
 Views
 -----
 
-``make views`` writes every view to ``build/fbe/views/`` from the final routed
-database and then compares the views with that database. The corners are slow
+``make views`` writes every view of release 1.5 to ``build/fbe_eco/views/`` from
+the changed routed database and then compares the views with that database
+(``make views_start`` writes release 1.4's to ``build/fbe/views/``). The corners are slow
 (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C, with the SRAMs
 at -55 C).
 
@@ -329,7 +331,7 @@ Notes on the views:
 the routed database, when a model's port arcs stray more than 20 ps or 2% from
 flat timing of the routed netlist and its SPEF at the same corner, when a
 written SDC is looser than the constraints, or when the netlist is not proved
-equal to the RTL. ``make views_cases`` shows it failing on a moved pin, a pin
+equal to the RTL (release 1.5's patched RTL). ``make views_cases`` shows it failing on a moved pin, a pin
 on another layer, a model written with two corners loaded and a loosened SDC.
 
 Not checked

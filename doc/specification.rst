@@ -600,7 +600,8 @@ access state and handshake registers is evaluated on all their values. For each
 function, named with the polarity that the change needs, the net that computes
 it, has wire on Metal2 or Metal3 and at most seven loads, and has the strongest
 driver, is taken. Registers' outputs and pins are found by the register's name.
-In release 1.4 (run 040's start, the database of run 039's inputs) they are:
+In release 1.4 (the start of runs 040 to 044, the database of run 039's inputs)
+they are:
 
 =====================  ===========================  ==================================================
 Function               Net                          Meaning
@@ -664,7 +665,7 @@ left driving nothing.
 Register connections
 ~~~~~~~~~~~~~~~~~~~~
 
-* ``RESET_B`` on the core reset net (``net29034``) and ``CLK`` where the placement
+* ``RESET_B`` on the core reset net (``net54515``) and ``CLK`` where the placement
   left it, a sink of the clk tree.
 * ``Q`` feeds the STATUS gate and the scan chain, ``Q_N`` the error logic.
 * Scan: the register joins the clk chain whose link passes nearest, chain 2 after
@@ -686,24 +687,38 @@ special, and each branch is appended to its net's wire
 scan link and the spares' ties) are routed again whole on Metal2 and Metal3.
 Metal4, Metal5 and the top metals keep every trunk and its double spacing.
 
+Each read data branch runs about 400 um from the register port to cluster 1,
+and the one-strength gates that drive the read data nets hold the slew limit of
+1.0 ns at slow only narrowly. Bit 1's read data net and the ID select are
+therefore routed under a non-default rule of twice the layer's spacing on Metal2
+and Metal3 (``fbe_eco_spaced``), which keeps both neighbouring tracks free and
+takes most of the coupling off the branch. Bit 5's read data net keeps the
+layer's spacing, since under the rule its branch found no free column into
+cluster 1 and went 110 um round (run 043). The rule is taken off the nets once
+the branches are drawn; their wires keep its spacing.
+
 Timing of the new paths
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The flow's timer on the extracted routes (``make eco_paths``, run 040) gives the
+The flow's timer on the extracted routes (``make eco_paths``, run 044) gives the
 least slack through a new net in each scene:
 
 ==============  ==================================  ==================================
 Scene           Setup                               Hold
 ==============  ==================================  ==================================
-func, slow      +0.565 ns (``read_data_1`` to       +0.384 ns (``ERROR`` to the scan
-                ``acc_rdata[1]``)                   link's next flop)
-func, fast      +4.071 ns                           +0.159 ns (same)
-shift, slow     +0.565 ns                           +0.384 ns
-shift, fast     +4.072 ns                           +0.159 ns
+func, slow      +0.626 ns (``read_data_5`` to       +0.393 ns (``ERROR`` to the scan
+                ``acc_rdata[5]``)                   link's next flop)
+func, typical   +2.953 ns                           +0.270 ns
+func, fast      +4.097 ns (``read_data_1`` to       +0.161 ns (same)
+                ``acc_rdata[1]``)
+shift, slow     +0.626 ns                           +0.393 ns
+shift, typical  +2.953 ns                           +0.270 ns
+shift, fast     +4.097 ns                           +0.161 ns
 ==============  ==================================  ==================================
 
 Sign-off times the whole design in both modes at every corner, the register
-port's 6 ns crossing budget included (run 040). The branch of bit 1's read data
-net, driven by a one-strength gate over 394 um to the nearest spare, reads
-1.013 ns of slew at slow against the limit of 1.0 ns. No spare stands nearer,
-so this cannot be met in the metal layers and stays open.
+port's 6 ns crossing budget included. With every branch at the layer's spacing,
+bit 1's read data net read 1.059 ns of slew at slow against the limit of 1.0 ns,
+and its path into ``acc_rdata[1]`` had +0.0098 ns of setup (run 042). Under the
+spaced rule the slowest data pin is bit 5's read data branch at 0.972 ns, and the
+worst setup and hold are release 1.4's own, +0.106 and +0.116 ns (run 044).

@@ -40,6 +40,16 @@ ded84f9  10        10 of 10  1403       SRAM gate areas at Metal2 and the
                                         second-run case (run 039), beside its
                                         release run; a first try on the same
                                         commit stopped when the disk filled
+cee7649  11        11 of 11  1549       the metal-only change's function
+                                        checks on the patched copies added
+                                        beside the other steps
+22adf5f  11        11 of 11  1887       release 1.5's layout (run 044) and the
+                                        views target, beside run 044's release
+                                        run
+08f7d65  11        11 of 11  1860       the count-meets-CLEAR case and the
+                                        mutants of the new logic, beside
+                                        sign-off's function checks on run
+                                        044's build
 =======  ========  ========  =========  =======================================
 
 Steps of the run on 9cdebb7, with their times in seconds:
@@ -75,3 +85,23 @@ Steps of the run on e9ceae6, with their times in seconds:
 The 22 minutes of the run on 9cdebb7 stay under the aim of 30 minutes and well
 under the limit of 180 minutes. The lane testbench and the latency probe added
 21 s.
+
+In the runs on 22adf5f and 08f7d65, the metal-only change's function checks ran
+in the background beside the flow and ended last, 1,882 s and 1,856 s after
+their start, each beside a sign-off run of eight threads, which put the whole
+run 31 minutes long, over the aim of 30 minutes. Its steps:
+
+::
+
+   PASS  function (523 s)
+   PASS  lane (0 s)
+   PASS  latency (22 s)
+   PASS  flow (1193 s)
+   PASS  flow_gate (0 s)
+   PASS  flow_gate_case (0 s)
+   PASS  floorplan_check (3 s)
+   PASS  floorplan_check_cases (5 s)
+   PASS  equivalence (40 s)
+   PASS  early (96 s)
+   PASS  eco_function (done 1882 s after its start)
+   ci: 11 passed, 0 failed

@@ -52,4 +52,9 @@ Run   Netlist                     Stage      WNS (ns)  TNS (ns)   Hold      Over
 037   run 036, rerun by step      ECO        +0.125    0.000      +0.117    n/a       0    n/a         ``037_trunk_spacing.rst``
 038   run 036, trunk clearance    ECO        +0.119    0.000      +0.117    n/a       0    n/a         ``037_trunk_spacing.rst``
 039   release 1.4                 sign-off   +0.106    0.000      +0.116    n/a       0    2.272       ``039_signoff_1_4.rst``
+040   release 1.5 metal change    sign-off   n/a       n/a        n/a       n/a       n/a  2.272       ``040_041_metal_eco.rst``
+041   run 040, port margin        sign-off   n/a       n/a        n/a       n/a       0    2.272       ``040_041_metal_eco.rst``
+042   run 041, clean clone        sign-off   +0.010    0.000      +0.116    n/a       0    2.272       ``042_043_eco_slew.rst``
+043   run 042, spaced branches    ECO        +0.106    0.000      +0.116    n/a       n/a  2.272       ``042_043_eco_slew.rst``
+044   release 1.5                 sign-off   +0.106    0.000      +0.116    n/a       0    2.272       ``044_signoff_1_5.rst``
 ====  ==========================  =========  ========  =========  ========  ========  ===  ==========  ===================================

@@ -20,46 +20,57 @@ are described in [doc/protocol_model.rst](doc/protocol_model.rst), and the run
 records are in [runs/](runs/index.rst). The placement by unit is in
 [doc/place_units.png](doc/place_units.png).
 
-**Status: release 1.4 (tag `v1.4`) is signed off.** It holds the trunk rule's
-double spacing at the trunks' pin drops, which the trunk check now measures, and
-adds a second-run case to the testbench's readout run. Built from an empty
-folder by `make signoff` (run 039, commit 2fe2199), it passes the sign-off
-command (SIGNOFF PASS, 29 checks, +0.106 ns setup, +0.116 ns hold) and all ten
-own checks, the trunk check with 0 spacing violations among them, and its
-release run passed (`runs/release_1_4.rst`). Power on the workload is 60.3 mW
-at sign-off's typical corner. CI (`.ci/run`) passed on commit 2fe2199 in a
-fresh clone with an empty HOME (`runs/ci.rst`). Releases 1.3 to 1.0 are tags
-`v1.3` to `v1.0`.
+**Status: release 1.5 (tag `v1.5`) is signed off.** It is a metal-only
+change of release 1.4 (tag `v1.4`): `STATUS` bit 5 (`ERROR`) and `ID`
+0x4642_4502, wired from the placement's spare cells on Metal1 to Metal3 with
+Via1 and Via2, every base layer, cell, trunk and upper mask of release 1.4
+unchanged. Built from an empty folder by `make signoff` (run 044, commit
+794b854), which builds release 1.4's database and the change on it, the changed
+layout passes the sign-off command under its frozen start (SIGNOFF PASS, 30
+checks, +0.106 ns setup, +0.116 ns hold, no cell added, removed, moved or
+resized) and every own check on it (12 of 12 steps), and the release run on
+that build passed (`runs/release_1_5.rst`). Power on the workload is 60.2 mW
+at sign-off's typical corner. CI (`.ci/run`) passed on commit 08f7d65 in a
+fresh clone with an empty HOME (`runs/ci.rst`). Releases 1.4 to 1.0 are tags
+`v1.4` to `v1.0`.
 
 ## Targets and results
 
-The figures come from run 039 (`runs/039_signoff_1_4.rst`): `make signoff
-SIGNOFF_ARGS=--record` on a clean clone of commit 2fe2199, release 1.4's build
-inputs, built from an empty folder. Release 1.3's figures (run 036) are given
-beside them. The lane count was decided in run 002.
+The figures of release 1.5 come from run 044 (`runs/044_signoff_1_5.rst`):
+`make signoff SIGNOFF_ARGS=--record` on a clean clone of commit 794b854, built
+from an empty folder, the sign-off command judging the changed layout with
+`signoff/fbe_metal_eco.toml` and the own checks run on it. Release 1.4's figures
+(run 039, commit 2fe2199) are given beside them. The lane count was decided in
+run 002.
 
-| Target | Specification | Release 1.4 | Release 1.3 | Run, commit |
+| Target | Specification | Release 1.5 | Release 1.4 | Run, commit |
 |---|---|---|---|---|
-| Whole-row rate | at least 995 beats per 1,000 cycles | 998 | 998 | 039, 2fe2199, bench `workload` |
-| Short-burst rate per lane | at least 142 | 180 (540 with 3 lanes) | 180 | 039, 2fe2199, bench `short_burst` |
+| Whole-row rate | at least 995 beats per 1,000 cycles | 998 | 998 | 044, 794b854, bench `workload` (patched testbench) |
+| Short-burst rate per lane | at least 142 | 180 (540 with 3 lanes) | 180 | 044, 794b854, bench `short_burst` |
 | Lane count | 2 to 6, at least 3 for the whole-row rate | 3 | 3 | 002 |
-| Latency, input port to the lane's merge port, without contention | at most 8 cycles | at most 7 cycles in every bench run | 7 | 018, 3380fc4, latency probe |
-| Cells | about 105,000 placed; the specification plans about 140,000 (section Size) | 101,532 synthesized, 131,344 placed | 101,532, 131,347 | 039, 2fe2199, sign-off size and placement |
-| Setup, slow, 150 MHz, OCV and aging, both modes | no negative slack | +0.106 ns | +0.110 ns | 039, 2fe2199, sign-off slack |
-| Hold, slow and fast, both modes | no negative slack | +0.116 ns | +0.116 ns | 039, 2fe2199, sign-off slack |
-| Insertion delay, clk, every corner | at most 3.0 ns | 2.367 ns at slow, 1.487 ns at typical, 1.019 ns at fast | 2.370, 1.492, 1.022 ns | 039, 2fe2199, clock tree check |
-| Skew, clk, every corner, SRAM pins included | at most 0.6 ns | 0.533 ns at slow, 0.365 ns at typical, 0.272 ns at fast | 0.533, 0.366, 0.273 ns | 039, 2fe2199, clock tree check |
-| Trunk width, Metal4 and Metal5 | double width (0.4 um) on every trunk net | every one of 1,306 trunk nets, 436,053 um: no piece off Metal4 and Metal5, none under double width | same, 436,058 um | 039, 2fe2199, trunk check |
-| Trunk spacing, Metal4 and Metal5 | double spacing (0.42 um) to every other net | 0 violations over 51,945 trunk shapes | 490 violations at pin drops, 0.275 to 0.356 um (measured in run 037) | 039, 2fe2199, trunk check |
-| Maximum transition | 1.0 ns data, 0.5 ns clock | met at every corner and mode | met | 039, 2fe2199, sign-off electrical |
-| Outline | 4:1, die area 5.80 to 5.96 mm2 | 4823.04 x 1205.82 um, aspect 3.9998, 5.816 mm2 | same | 039, 2fe2199, sign-off goals |
-| Utilization | 63% | 62.22% | 62.21% | 039, 2fe2199, floorplan check |
-| Pins | fixed, from the pin plan | 359 pins at their planned places, buses in bit order | same | 039, 2fe2199, floorplan check |
-| Static IR drop | at most 3% per rail | 0.082% (0.99 mV), fed at the 200 um strap crossings | 0.083% | 039, 2fe2199, sign-off ir |
-| Current density | half the technology LEF's DC limit | every one of 1,541,893 segments and vias within it | met | 039, 2fe2199, current check on sign-off's currents |
-| Scan | full scan, at most 700 flops a chain | 30 + 1 chains, longest 636, shift simulation passes | same | 039, 2fe2199 |
-| DRC and LVS | clean | clean (macros as black boxes) | clean | 039, 2fe2199 |
-| Power | no target; release 1.3 aimed at most 62 mW | 60.3 mW on the workload at typical (14.9 mW of it in the clock) | 60.3 mW, 14.9 mW; 49.0 mW at slow | 039, 2fe2199, sign-off power |
+| Latency, input port to the lane's merge port, without contention | at most 8 cycles | at most 7 cycles; the change touches only the register port | 7 | 018, 3380fc4, latency probe |
+| Cells | about 105,000 placed; the specification plans about 140,000 (section Size) | 101,477 synthesized from the patched RTL; 131,344 placed, release 1.4's | 101,532, 131,344 | 044, 794b854, sign-off size and placement |
+| Frozen start | no cell added, removed, moved or resized; base layers, placement, ports, pins, pin order, outline, clock tree and the masks from Via3 up unchanged | 0 changes in each of 15 items; 0 cells added, removed, moved or resized; 50 nets routed again | n/a | 044, 794b854, sign-off frozen and goals |
+| Setup, slow, 150 MHz, OCV and aging, both modes | no negative slack | +0.106 ns | +0.106 ns | 044, 794b854, sign-off slack |
+| Hold, slow and fast, both modes | no negative slack | +0.116 ns | +0.116 ns | 044, 794b854, sign-off slack |
+| Insertion delay, clk, every corner | at most 3.0 ns | 2.367 ns at slow, 1.487 ns at typical, 1.019 ns at fast | 2.367, 1.487, 1.019 ns | 044, 794b854, clock tree check |
+| Skew, clk, every corner, SRAM pins included | at most 0.6 ns | 0.533 ns at slow, 0.364 ns at typical, 0.272 ns at fast | 0.533, 0.365, 0.272 ns | 044, 794b854, clock tree check |
+| Trunk width, Metal4 and Metal5 | double width (0.4 um) on every trunk net | every one of 1,306 trunk nets, 436,053 um: no piece off Metal4 and Metal5, none under double width | same | 044, 794b854, trunk check |
+| Trunk spacing, Metal4 and Metal5 | double spacing (0.42 um) to every other net | 0 violations over 51,945 trunk shapes | 0 | 044, 794b854, trunk check |
+| Maximum transition | 1.0 ns data, 0.5 ns clock | met at every corner and mode; worst data pin 0.972 ns at slow (bit 5's read data branch) | met | 044, 794b854, sign-off electrical |
+| Outline | 4:1, die area 5.80 to 5.96 mm2 | 4823.04 x 1205.82 um, aspect 3.9998, 5.816 mm2 | same | 044, 794b854, sign-off goals |
+| Utilization | 63% | 62.22% | 62.22% | 044, 794b854, floorplan check |
+| Pins | fixed, from the pin plan | 359 pins at their planned places, buses in bit order | same | 044, 794b854, floorplan check |
+| Static IR drop | at most 3% per rail | 0.082% (0.99 mV), fed at the 200 um strap crossings | 0.082% | 044, 794b854, sign-off ir |
+| Current density | half the technology LEF's DC limit | every one of 1,541,893 segments and vias within it | met | 044, 794b854, current check on sign-off's currents |
+| Scan | full scan, at most 700 flops a chain | 30 + 1 chains, longest 636 (chain 2 takes the error register: 635 to 636), shift simulation passes | 30 + 1, longest 636 | 044, 794b854 |
+| DRC and LVS | clean | clean (macros as black boxes) | clean | 044, 794b854 |
+| Power | no target; release 1.3 aimed at most 62 mW | 60.2 mW on the workload at typical (14.9 mW of it in the clock) | 60.3 mW, 14.9 mW | 044, 794b854, sign-off power |
+
+The change's nets, from the register port (top left) to spare clusters 1 and 3
+(run 044, `make eco_picture`):
+
+![Metal-only change](doc/eco_place.png)
 
 Power and size by release, from sign-off's power on the workload (its typical
 corner, the testbench's `full_row` activity; release 1.3 also at the slow
@@ -71,6 +82,7 @@ corner, 49.0 mW, `make power_slow`) and its cell counts:
 | 1.2 | 028, 3b72ddc | 72.6 | 18.1 | 107,258 | 142,941 |
 | 1.3 | 036, ded84f9 | 60.3 | 14.9 | 101,532 | 131,347 |
 | 1.4 | 039, 2fe2199 | 60.3 | 14.9 | 101,532 | 131,344 |
+| 1.5 | 044, 794b854 | 60.2 | 14.9 | 101,477 | 131,344 |
 
 Each change of release 1.3 with its measured saving: the merge unit's gates
 took 8.9 mW from its registers and 3.7 mW from the clock tree (run 029); the
@@ -83,6 +95,20 @@ setup repair buffers stay, since they serve the fanout and slew limits (run
 
 ## Open points
 
+- Release 1.5 is built from the spare cells, which stand about 400 um from the
+  register port, so each read data branch is long and its one-strength driver
+  holds the slew limit narrowly. At the layer's spacing bit 1's read data net
+  read 1.059 ns at slow (run 042). Bit 1's net and the ID select are now routed
+  at twice the spacing on Metal2 and Metal3, and the slowest data pin is bit
+  5's branch at 0.972 ns, which under the same rule took a 110 um detour to
+  1.035 ns and so keeps the layer's spacing (run 043). The flow's timer reads
+  that pin 0.04 ns above sign-off, at 1.01 ns, so `make eco_paths` lists it.
+  A spare cluster nearer the register port would remove the margin question in
+  a later base-layer release.
+- The mutants check of sign-off draws 30 mutants over the whole RTL and drew
+  none in release 1.5's new logic; `make eco_mutants` (in CI) shows nine
+  faults of that logic each failing a bench case, among them a count that wins
+  over a CLEAR in the same cycle, which the `clear` run now sweeps.
 - Release 1.3 meets the clock tree check with 0.533 ns of skew at slow (limit
   0.6 ns). On the smaller outline an SRAM clock tap had hung on a one-strength
   tree buffer and delayed the 944 registers below it by 0.4 ns (run 032, 0.710
@@ -135,7 +161,8 @@ setup repair buffers stay, since they serve the fanout and slew limits (run
   without contention in every run (`make latency_sim`, in CI); the largest figure
   is 7 cycles (run 018). DR-11 is closed.
 - Mutation testing catches 28 of 30 mutants over all modules and 17 of 20 in
-  control logic on release 1.4's RTL (run 039), the same draw as in release 1.3.
+  control logic on release 1.4's RTL (run 039) and on release 1.5's patched RTL
+  (run 044), the same draw as in release 1.3.
   Four survivors change only the order in which requesters are served (a bank's
   read and write masks, one of them never reset, and the free list's
   allocation mask), which the interface note leaves free at each of them. One
@@ -155,24 +182,35 @@ setup repair buffers stay, since they serve the fanout and slew limits (run
 
 ## Build and test
 
-    make signoff              # every stage to GDS, the sign-off command, then the own checks
-    make views                # hand-off views into build/fbe/views, and their check
+    make signoff              # release 1.4's stages to GDS, the metal-only change, the sign-off command, the own checks
+    make views                # hand-off views of release 1.5 into build/fbe_eco/views, and their check
     make check                # the CI test command
 
-`make signoff` builds synthesis, floorplan, scan, power grid, placement, clock
-tree, global and detailed routing, the ECO stage and the GDS, checks that the
-committed feed points match the grid, runs `signoff run signoff/fbe.toml`, and
-then the project's own checks: the clock tree (insertion delay and skew at every
-corner, SRAM clock pins included), the trunks, current density at half the
-technology LEF's DC limits, floorplan and scan, the scan shift simulation
-through every chain, the four-state reset simulation, and the views. It prints
-one line a step and fails when any step fails; `SIGNOFF_ARGS=--record` records
-`runs/signoff.csv`. Single stages are `make synth`, `floorplan`, `scan`, `pdn`,
-`place`, `cts`, `grt`, `route`, `eco` and `gds`, and each reruns only when the
-content of its inputs changes.
+`make signoff` builds release 1.4's database (synthesis, floorplan, scan,
+power grid, placement, clock tree, global and detailed routing, the ECO stage
+and the GDS), checks that the committed feed points match the grid, makes
+release 1.5's metal-only change on it (`make metal_eco`, in
+`build/fbe_eco/`), times the change's new paths (`make eco_paths`), runs
+`signoff run signoff/fbe_metal_eco.toml` with the frozen start, and then the
+project's own checks on the changed layout: the clock tree (insertion delay
+and skew at every corner, SRAM clock pins included), the trunks, current
+density at half the technology LEF's DC limits, floorplan and scan, the scan
+shift simulation through every chain, the four-state reset simulation, and the
+views. It prints one line a step and fails when any step fails;
+`SIGNOFF_ARGS=--record` records `runs/signoff.csv`. Single stages are `make
+synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`,
+`gds` and `metal_eco`, and each reruns only when the content of its inputs
+changes. Release 1.4 alone is judged by `signoff run signoff/fbe.toml` on the
+same build (tag `v1.4` holds its `make signoff`).
+
+The change's RTL, reference model and testbench are the patches in `eco/`,
+which `make eco_sources` applies to copies in `build/eco/src/`. `make
+eco_bench_cases` runs the error cases on the patched copy and `make
+eco_mutants` nine faults of the new logic, each of which must fail a case.
+`make eco_picture` draws `doc/eco_place.png`.
 
 `make power_slow` runs sign-off's power check alone at the slow corner on the
-build that `make signoff` judged (`signoff/fbe_slow_power.toml`).
+release 1.4 build that `make signoff` makes (`signoff/fbe_slow_power.toml`).
 
 `make trunk_survey` lists every piece that the trunk check counts at the
 trunk pass, after detailed routing and after the ECO, with its net, nearest pin
@@ -186,7 +224,8 @@ the clock tree check and the trunk check failing on edited databases, a signal
 `make views` writes the GDS, the netlist with and without supply pins, the LEF
 abstract, SPEF at each corner, the resolved SDC of each mode at each corner and
 a Liberty model at the slow, fast and typical corners (typical is not signed
-off) into `build/fbe/views/`, then checks them against the routed database;
+off) into `build/fbe_eco/views/` (release 1.4's, with `make views_start`, into
+`build/fbe/views/`), then checks them against the routed database;
 `make views_cases` shows that check failing on bad views. `make picture`,
 `make unit_picture` and `make trunk_picture` regenerate the three pictures in
 `doc/`.
@@ -195,8 +234,11 @@ off) into `build/fbe/views/`, then checks them against the routed database;
 coverage, the lane testbench (`make lane_sim`), the latency probe (`make
 latency_sim`), the flow at full size through the ECO stage with its slack and
 router gate, the floorplan check and its bad cases, the equivalence check of the
-routed netlist, and the early sign-off on the placed database. It closes with a
-line `ci: N passed, N failed`. `make model` runs the Murphi protocol models
+routed netlist, the early sign-off on the placed database, and, beside them,
+release 1.5's function checks on the patched copies (`make eco_bench_cases`
+with the mutants of the new logic, then the sign-off command's bench, mutants
+and coverage with `signoff/fbe_metal_eco.toml`). It closes with a line `ci: N
+passed, N failed`. `make model` runs the Murphi protocol models
 outside CI.
 
 Tools needed: the `signoff` command, which is the project's sign-off, and the
