@@ -49,8 +49,9 @@ module fbe
   );
 
   // The core reset also clears the register port's handshake, so that no acknowledge rises while the core is in
-  // reset. A request still raised is taken again after the release.
+  // reset. A request still raised is taken again after the release, with the fields that the port reset alone keeps.
   logic port_reset_in_n;
+  logic port_hold_rst_n;
 
   assign port_reset_in_n = cfg_rst_n & rst_n;
 
@@ -59,6 +60,13 @@ module fbe
     .rst_n_in  (port_reset_in_n),
     .test_mode (test_mode),
     .rst_n_out (port_rst_n)
+  );
+
+  fbe_reset_sync u_port_hold_reset (
+    .clk       (cfg_clk),
+    .rst_n_in  (cfg_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (port_hold_rst_n)
   );
 
   // INTERCONNECT
@@ -155,6 +163,8 @@ module fbe
   logic                          dir_sweep_busy;
   logic                          fl_sweep_busy;
   logic                          burst_open;
+  logic [ROW_BITS-1:0]           burst_open_row;
+  logic                          offer_idle;
   logic [11:0]                   free_count;
 
   logic                          ev_beat;
@@ -187,6 +197,8 @@ module fbe
     .burst_ready    (burst_ready),
     .burst_row      (burst_row),
     .burst_open     (burst_open),
+    .burst_open_row (burst_open_row),
+    .offer_idle     (offer_idle),
     .input_idle     (input_idle),
     .ev_beat        (ev_beat),
     .ev_burst       (ev_burst),
@@ -375,52 +387,58 @@ module fbe
   assign unit_idle = input_idle && extract_idle && dir_idle && (&lane_idle) && xbar_idle && fl_idle;
 
   fbe_regs #(.LANES(LANES)) u_regs (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .acc_valid      (acc_valid),
-    .acc_we         (acc_we),
-    .acc_addr       (acc_addr),
-    .acc_wdata      (acc_wdata),
-    .acc_done       (acc_done),
-    .acc_rdata      (acc_rdata),
-    .cmd_valid      (cmd_valid),
-    .cmd_ready      (cmd_ready),
-    .cmd_row        (cmd_row),
-    .copy_busy      (copy_busy),
-    .readout_busy   (readout_busy),
-    .dp_clear       (dp_clear),
-    .close_cmd      (close_cmd),
-    .accept_enable  (accept_enable),
-    .sweep_busy     (sweep_busy),
-    .unit_idle      (unit_idle),
-    .burst_open     (burst_open),
-    .free_count     (free_count),
-    .ev_beat        (ev_beat),
-    .ev_burst       (ev_burst),
-    .ev_row_error   (ev_row_error),
-    .ev_index_error (ev_index_error),
-    .ev_full_row    (ev_full_row),
-    .ev_incomplete  (ev_incomplete),
-    .ev_dropped     (ev_dropped)
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .acc_valid       (acc_valid),
+    .acc_we          (acc_we),
+    .acc_addr        (acc_addr),
+    .acc_wdata       (acc_wdata),
+    .acc_done        (acc_done),
+    .acc_rdata       (acc_rdata),
+    .cmd_valid       (cmd_valid),
+    .cmd_ready       (cmd_ready),
+    .cmd_row         (cmd_row),
+    .copy_busy       (copy_busy),
+    .readout_busy    (readout_busy),
+    .readout_request (ro_valid),
+    .readout_row     (ro_row),
+    .dp_clear        (dp_clear),
+    .close_cmd       (close_cmd),
+    .accept_enable   (accept_enable),
+    .sweep_busy      (sweep_busy),
+    .unit_idle       (unit_idle),
+    .burst_open      (burst_open),
+    .burst_open_row  (burst_open_row),
+    .input_idle      (input_idle),
+    .offer_idle      (offer_idle),
+    .free_count      (free_count),
+    .ev_beat         (ev_beat),
+    .ev_burst        (ev_burst),
+    .ev_row_error    (ev_row_error),
+    .ev_index_error  (ev_index_error),
+    .ev_full_row     (ev_full_row),
+    .ev_incomplete   (ev_incomplete),
+    .ev_dropped      (ev_dropped)
   );
 
   fbe_cfg_port u_cfg_port (
-    .cfg_clk   (cfg_clk),
-    .cfg_rst_n (port_rst_n),
-    .cfg_req   (cfg_req),
-    .cfg_we    (cfg_we),
-    .cfg_addr  (cfg_addr),
-    .cfg_wdata (cfg_wdata),
-    .cfg_ack   (cfg_ack),
-    .cfg_rdata (cfg_rdata),
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .acc_valid (acc_valid),
-    .acc_we    (acc_we),
-    .acc_addr  (acc_addr),
-    .acc_wdata (acc_wdata),
-    .acc_done  (acc_done),
-    .acc_rdata (acc_rdata)
+    .cfg_clk    (cfg_clk),
+    .cfg_rst_n  (port_rst_n),
+    .hold_rst_n (port_hold_rst_n),
+    .cfg_req    (cfg_req),
+    .cfg_we     (cfg_we),
+    .cfg_addr   (cfg_addr),
+    .cfg_wdata  (cfg_wdata),
+    .cfg_ack    (cfg_ack),
+    .cfg_rdata  (cfg_rdata),
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .acc_valid  (acc_valid),
+    .acc_we     (acc_we),
+    .acc_addr   (acc_addr),
+    .acc_wdata  (acc_wdata),
+    .acc_done   (acc_done),
+    .acc_rdata  (acc_rdata)
   );
 
 endmodule

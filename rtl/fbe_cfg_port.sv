@@ -2,6 +2,7 @@
 module fbe_cfg_port (
   input  logic        cfg_clk,
   input  logic        cfg_rst_n,
+  input  logic        hold_rst_n,        // register port reset alone, without the core reset
   input  logic        cfg_req,
   input  logic        cfg_we,
   input  logic [11:0] cfg_addr,
@@ -33,6 +34,8 @@ module fbe_cfg_port (
   logic [31:0] read_hold;
   logic        request_synced;
   logic        ack_level;
+  logic        fields_held;
+  logic        capture;
 
   always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin
@@ -42,7 +45,7 @@ module fbe_cfg_port (
       cfg_rdata <= '0;
     end else begin
       request_sampled <= cfg_req;
-      if (request_sampled && !request_level && !ack_synced && !cfg_ack) begin
+      if (capture) begin
         request_level <= 1'b1;
       end else if (!request_sampled && request_level && ack_synced) begin
         request_level <= 1'b0;
@@ -54,11 +57,26 @@ module fbe_cfg_port (
     end
   end
 
+  assign capture = request_sampled && !request_level && !ack_synced && !cfg_ack;
+
+  // The core reset clears the handshake but not the held fields of an access in flight, which is then performed
+  // again after the release. The fields must not take the port's values a second time, because the host may
+  // change them once it has seen the acknowledge. Only the fall of the request or the port's own reset frees them.
+  always_ff @(posedge cfg_clk or negedge hold_rst_n) begin
+    if (!hold_rst_n) begin
+      fields_held <= 1'b0;
+    end else if (!cfg_req) begin
+      fields_held <= 1'b0;
+    end else if (capture) begin
+      fields_held <= 1'b1;
+    end
+  end
+
   // The access fields keep no reset, so that a port reset in the middle of
   // an access leaves the core looking at stable values until its request
   // level falls.
   always_ff @(posedge cfg_clk) begin
-    if (request_sampled && !request_level && !ack_synced && !cfg_ack) begin
+    if (capture && !fields_held) begin
       hold_we <= cfg_we;
       hold_addr <= cfg_addr[11:2];
       hold_wdata <= cfg_wdata;

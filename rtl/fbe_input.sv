@@ -32,6 +32,8 @@ module fbe_input
 
   // Status and events
   output logic                 burst_open,
+  output logic [ROW_BITS-1:0]  burst_open_row,
+  output logic                 offer_idle,
   output logic                 input_idle,
   output logic                 ev_beat,
   output logic                 ev_burst,
@@ -41,6 +43,7 @@ module fbe_input
 
   localparam int WORD_BITS = MASK_BITS + BEAT_BITS + 2;   // {mask, index, last, closing}
   localparam int QUEUE_DEPTH = 16;
+  localparam int IDLE_CYCLES = 64;
 
   // ENTRY QUEUE
   // Two port registers at the west edge, used in turn. A free register loads
@@ -84,6 +87,7 @@ module fbe_input
   logic                 emit_fire;
   logic [WORD_BITS-1:0] emit_data;
   logic                 accepted_open;
+  logic [ROW_BITS-1:0]  accepted_row;
 
   // Burst queue
   logic [ROW_BITS-1:0]  queue_row [QUEUE_DEPTH];
@@ -213,6 +217,7 @@ module fbe_input
       open_index <= '0;
       close_request <= 1'b0;
       accepted_open <= 1'b0;
+      accepted_row <= '0;
     end else if (dp_clear) begin
       open_q <= 1'b0;
       open_row <= '0;
@@ -230,6 +235,7 @@ module fbe_input
       close_request <= ~capture & capture_close;
       if (capture) begin
         accepted_open <= ~fail_last;
+        accepted_row <= fail_row;
       end else if (close_cmd) begin
         accepted_open <= 1'b0;
       end
@@ -237,6 +243,24 @@ module fbe_input
   end
 
   assign burst_open = accepted_open;
+  assign burst_open_row = accepted_row;
+
+  // OFFER IDLE
+  // Set once fail_valid has been low for IDLE_CYCLES cycles in a row.
+  logic [$clog2(IDLE_CYCLES)-1:0] idle_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_count <= '0;
+      offer_idle <= 1'b0;
+    end else if (fail_valid) begin
+      idle_count <= '0;
+      offer_idle <= 1'b0;
+    end else if (!offer_idle) begin
+      idle_count <= idle_count + 1'b1;
+      offer_idle <= (idle_count == $clog2(IDLE_CYCLES)'(IDLE_CYCLES - 1));
+    end
+  end
 
   // EVENTS
   always_ff @(posedge clk or negedge rst_n) begin

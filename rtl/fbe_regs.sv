@@ -19,6 +19,8 @@ module fbe_regs
   output logic [ROW_BITS-1:0] cmd_row,
   input  logic                copy_busy,
   input  logic                readout_busy,
+  input  logic                readout_request,
+  input  logic [ROW_BITS-1:0] readout_row,
 
   output logic                dp_clear,
   output logic                close_cmd,
@@ -27,6 +29,9 @@ module fbe_regs
   input  logic                sweep_busy,
   input  logic                unit_idle,
   input  logic                burst_open,
+  input  logic [ROW_BITS-1:0] burst_open_row,
+  input  logic                input_idle,
+  input  logic                offer_idle,
   input  logic [11:0]         free_count,
 
   input  logic                ev_beat,
@@ -56,6 +61,9 @@ module fbe_regs
   logic          clear_settle;
   logic          close_after_clear;
   logic          slot_full;
+  logic          close_write;
+  logic          readout_close;
+  logic          readout_close_done;
 
   // DECODE
   logic write_control;
@@ -205,12 +213,14 @@ module fbe_regs
       acc_done <= 1'b0;
       acc_rdata <= '0;
       dp_clear <= 1'b0;
-      close_cmd <= 1'b0;
+      close_write <= 1'b0;
+      readout_close_done <= 1'b0;
     end else begin
       acc_done <= 1'b0;
       dp_clear <= 1'b0;
-      close_cmd <= 1'b0;
+      close_write <= 1'b0;
       clear_settle <= dp_clear;
+      readout_close_done <= (readout_close_done || readout_close) && access_state == ACCESS_WAIT_READOUT;
 
       if (cmd_valid && cmd_ready) begin
         slot_full <= 1'b0;
@@ -234,7 +244,7 @@ module fbe_regs
                 cmd_row <= acc_wdata[ROW_BITS-1:0];
               end
               if (write_control && acc_wdata[1]) begin
-                close_cmd <= 1'b1;
+                close_write <= 1'b1;
               end
             end
           end
@@ -257,7 +267,7 @@ module fbe_regs
             access_state <= ACCESS_DONE;
             acc_done <= 1'b1;
             dp_clear <= 1'b1;
-            close_cmd <= close_after_clear;
+            close_write <= close_after_clear;
             clear_phase <= CLEAR_SWEEP;
           end
         end
@@ -279,7 +289,17 @@ module fbe_regs
     end
   end
 
+  // READOUT BEHIND AN OPEN BURST
+  // A readout waits while a lane holds its row, and an open burst holds it until CLOSE. With a second READOUT held
+  // on the port the host cannot write that CLOSE, so the block closes the burst itself, once for each held write.
+  // It waits until every beat taken has left the input unit, since a burst still queued there goes behind the
+  // readout anyway, and until the comparator has stopped offering beats, so that a burst still being sent is not cut.
+  assign readout_close = access_state == ACCESS_WAIT_READOUT && !readout_close_done
+                      && readout_request && burst_open && burst_open_row == readout_row
+                      && input_idle && offer_idle;
+
   // COMMAND OUTPUTS
+  assign close_cmd = close_write || readout_close;
   assign cmd_valid = slot_full && !sweep_busy && !clear_busy;
   assign accept_enable = !sweep_busy && !clear_busy;
 

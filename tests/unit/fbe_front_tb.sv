@@ -66,6 +66,8 @@ module fbe_front_tb;
     .burst_ready    (burst_ready),
     .burst_row      (burst_row),
     .burst_open     (burst_open),
+    .burst_open_row (),
+    .offer_idle     (),
     .input_idle     (input_idle),
     .ev_beat        (ev_beat),
     .ev_burst       (ev_burst),
