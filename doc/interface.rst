@@ -24,7 +24,8 @@ Clocks and resets
        two-flop synchronizer in the ``clk`` domain.
    * - ``cfg_clk``
      - in
-     - Register port clock, 50 MHz, asynchronous to ``clk``.
+     - Register port clock, asynchronous to ``clk``. It may run at any
+       frequency up to 50 MHz and may stop between accesses.
    * - ``cfg_rst_n``
      - in
      - Register port reset, active low, same scheme in the ``cfg_clk`` domain.
@@ -71,14 +72,19 @@ Fail input
      - Last beat of a burst.
 
 A beat is transferred in a cycle in which ``fail_valid`` and ``fail_ready`` are
-both high. A burst is a sequence of beats for one row with rising beat index.
-A burst ends after a beat with ``fail_last`` set. It also ends, without that
-flag, when the next beat has another row or a beat index that is not higher
-than the previous one. The first of these cases is counted in ``ROW_ERRORS`` and
-the second in ``INDEX_ERRORS``, and the new beat starts a new burst. In either
-case ``fail_ready`` is low for one cycle while the open burst is closed. The
-``CLOSE`` command ends an open burst without a further beat, and
-``fail_ready`` is then low for one cycle too.
+both high, and in no other cycle. The comparator may withdraw or change a beat
+that has not been taken. A burst is a sequence of beats for one row with rising
+beat index. A burst ends after a beat with ``fail_last`` set. It also ends,
+without that flag, when the next beat has another row or a beat index that is
+not higher than the previous one. The first of these cases is counted in
+``ROW_ERRORS`` and the second in ``INDEX_ERRORS``. A beat that has another row
+and an index that is not higher is counted in ``ROW_ERRORS`` alone. The new
+beat starts a new burst. In either case ``fail_ready`` is low for one cycle
+while the open burst is closed. If the new beat is taken in cycle 0, one more
+beat can be taken in cycle 1 and ``fail_ready`` is low in cycle 2, or later
+while beats taken before the new beat are held up. The ``CLOSE`` command ends
+an open burst without a further beat, and ``fail_ready`` is then low for one
+cycle too.
 
 Beats need not be dense. An all-zero mask is legal and carries no runs. Bursts
 of one row may repeat, and each merges into the stored list in the order in
@@ -175,7 +181,10 @@ them stable until ``cfg_ack`` rises. The block performs the access in the
 then drops ``cfg_ack``. A new request may start once ``cfg_ack`` is low. The
 acknowledge takes about eight ``cfg_clk`` cycles at the nominal clocks. A write
 is performed when it is acknowledged, except where a command below says that
-it waits.
+it waits. The command times below are counted from the rise of ``cfg_req``. A
+synchronizer that resolves late can add one ``clk`` cycle to them, and a
+request raised less than two ``cfg_clk`` cycles after the previous ``cfg_ack``
+fell can wait up to two ``cfg_clk`` cycles more.
 
 Registers
 ---------
@@ -198,11 +207,13 @@ Registers
    * - 0x008
      - ``CONTROL``
      - WO
-     - Bit 0 ``CLEAR``, bit 1 ``CLOSE``. Write 1 to issue. Reads return 0.
+     - Bit 0 ``CLEAR``, bit 1 ``CLOSE``. Write 1 to issue. With both set
+       the clear acts alone. Bits 31:2 are ignored. Reads return 0.
    * - 0x00C
      - ``READOUT``
      - WO
-     - Bits 9:0 give the row to read out. Reads return 0.
+     - Bits 9:0 give the row to read out. Bits 31:10 are ignored. Reads
+       return 0.
    * - 0x010
      - ``BEATS``
      - RO
@@ -237,7 +248,9 @@ Registers
      - Nodes in the free pool, 0 to 2,048.
 
 The counters are 32 bits wide, wrap, and are cleared by ``rst_n`` and by
-``CLEAR``. Other addresses read 0 and ignore writes.
+``CLEAR``. During traffic a counter can lag its events by some cycles. Every
+counter is exact once ``IDLE`` reads 1. Other addresses read 0 and ignore
+writes.
 
 .. list-table:: ``STATUS`` bits
    :header-rows: 1
@@ -260,7 +273,8 @@ The counters are 32 bits wide, wrap, and are cleared by ``rst_n`` and by
      - The last beat accepted did not end its burst.
    * - 4
      - ``CLEAR_BUSY``
-     - A clear is waiting or in progress.
+     - Set from the arrival of a ``CLEAR`` write until the sweep that
+       follows it has ended.
    * - 5
      - ``ERROR``
      - From release 1.5 (reads 0 before). Set in the cycle in which
@@ -284,22 +298,27 @@ Commands
    command may or may not be in the list, unless the host waited for ``IDLE``.
    While a readout is waiting, copying or streaming, a second ``READOUT`` write
    is not acknowledged until the first has finished streaming. A readout
-   written during the sweep waits for the sweep to end.
+   written during the sweep is acknowledged as usual and starts after the sweep
+   has ended.
 
 ``CLEAR``
    The write is acknowledged when the clear takes effect, after any readout
    copy in progress has ended. Beats accepted before the acknowledge are lost.
-   ``fail_ready`` is low from the arrival of the write until the sweep that
-   follows has ended. The rest of a burst that was open is captured as a new
-   burst. A readout that has started copying finishes its copy and streams to
-   its end from its own buffer. A readout that had not started copying is
-   performed after the sweep, on the cleared bitmap. A clear written during the
-   sweep waits for the sweep to end.
+   ``fail_ready`` goes low at most 2 ``cfg_clk`` cycles and 4 ``clk`` cycles
+   after ``cfg_req`` rises and stays low until the sweep that follows has
+   ended. The rest of a burst that was open is captured as a new burst. A
+   readout that has started copying finishes its copy and streams to its end
+   from its own buffer. A readout that had not started copying is performed
+   after the sweep, on the cleared bitmap, and sees the row before or after any
+   burst to it taken after the sweep. A clear written during the sweep waits
+   for the sweep to end.
 
 ``CLOSE``
    Ends an open burst as if its last beat had carried ``fail_last``. The burst
-   is closed behind the beats already accepted. With no burst open it does
-   nothing. Neither error counter counts it.
+   is closed behind the beats already accepted. ``fail_ready`` is then low for
+   one cycle, at most 2 ``cfg_clk`` cycles and 5 ``clk`` cycles after
+   ``cfg_req`` rises, or later while beats taken before the command are held
+   up. With no burst open it does nothing. Neither error counter counts it.
 
 Row lists
 ---------
@@ -314,13 +333,15 @@ any group, the row becomes a full-row fail, even if a later beat would join
 runs again. A full-row fail keeps no list, and every later burst to it is
 dropped until a reset or a clear.
 
-A list is stored in nodes of two runs each, 2,048 nodes in all, shared by
-every row. If a list needs more nodes than the pool holds when it is written
-back, the row becomes incomplete. An incomplete row also keeps no list, and
-every later burst to it is dropped until a reset or a clear, so that the mark
-that data were lost is never overwritten. When the pool runs short while
-several rows are written back at once, which of them becomes incomplete is
-free. A row that is not marked incomplete is always exact.
+A list is stored in nodes of two runs each, 2,048 nodes in all, shared by every
+row. A list that is written back reuses the nodes it was loaded from. If it
+needs more nodes than it held and the pool cannot supply the extra nodes at
+writeback, the row becomes incomplete. An incomplete row also keeps no list,
+and every later burst to it is dropped until a reset or a clear, so that the
+mark that data were lost is never overwritten. When the pool runs short while
+several rows are written back at once, which of them become incomplete, and how
+many, is free. Nodes that other writebacks hold do not count as in the pool. A
+row that is not marked incomplete is always exact.
 
 Ordering
 --------
