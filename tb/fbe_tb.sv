@@ -92,6 +92,11 @@ module fbe_tb;
     .cfg_rdata(cfg_rdata)
   );
 
+  // The block is built with its default lane count unless FBE_LANES is defined.
+`ifdef FBE_LANES
+  defparam dut.LANES = `FBE_LANES;
+`endif
+
   // CLOCKS
   real period_ns;
 
@@ -119,6 +124,7 @@ module fbe_tb;
   bit reset_acted;                         // outputs are judged only after reset has acted
   int unsigned idle_mark;                  // model version in force when IDLE was last seen
   int lanes;
+  longint release_cycle;                   // cycle at the last rst_n release, so edge n sets release_cycle + n
 
   initial cycle = 0;
 
@@ -539,6 +545,17 @@ module fbe_tb;
     if (reset_acted && cfg_ack && cfg_req)
       ack_replay = 1;
 
+  // ACKNOWLEDGE RISES
+  int cfg_ack_rises;
+  realtime cfg_ack_rose_at;
+
+  initial cfg_ack_rises = 0;
+
+  always @(posedge cfg_ack) begin
+    cfg_ack_rises++;
+    cfg_ack_rose_at = $realtime;
+  end
+
   always @(posedge cfg_clk) begin
     if (cfg_rst_n && reset_acted) begin
       if (cfg_ack && !cfg_ack_seen && !cfg_req_seen) begin
@@ -636,7 +653,14 @@ module fbe_tb;
       while (cfg_lock)
         @(negedge cfg_clk);
       cfg_lock = 1;
-      if (!at_once)
+
+      // An access raised at once starts 1 ns later, never on the cfg_clk edge
+      // that the last access ended on. The simulators order a change on that
+      // edge differently against the port's flops, so a short drop of cfg_req
+      // before it could go unseen in one and be seen in another.
+      if (at_once)
+        #1;
+      else
         @(negedge cfg_clk);
       if (!cfg_rst_n) begin
         cfg_lock = 0;
@@ -840,6 +864,7 @@ module fbe_tb;
       cfg_rst_n = 1'b1;
       @(negedge clk);
       rst_n = 1'b1;
+      release_cycle = cycle;
       no_accept_until = cycle + 200;
       no_accept_reason = "after the rst_n release (sweep)";
     endtask
@@ -1454,6 +1479,114 @@ module fbe_tb;
       check_row_range(61, 61, "CLOSE rows");
     endtask
 
+    // READOUT BEHIND AN OPEN BURST
+    // A beat of row 32 without fail_last leaves its burst open, and a READOUT
+    // of the row waits for it. A second READOUT held behind the first makes
+    // the block close the burst as CLOSE would, so the first streams the
+    // merged list and the second is acknowledged once that stream has ended.
+    // Edges count from the rst_n release, as the sweep fixes them.
+    task automatic wait_release_edge(int count);
+      while (cycle < release_cycle + count - 1)
+        @(negedge clk);
+      @(posedge clk);
+    endtask
+
+    task automatic test_readout_open_burst();
+      // An access takes about 8 cfg_clk cycles. The close, the writeback of a
+      // one-node list, the copy and two readout words fit in one lane turn of
+      // 2N + 34 = 36 clk cycles (12 cfg_clk cycles). The bound doubles the sum.
+      localparam int SECOND_ACK_BOUND = 40;   // cfg_clk cycles
+      logic [31:0] status;
+      logic [31:0] ignored;
+      bit ok;
+      int waited;
+      int done_before;
+
+      // both resets, with the model emptied, so that the case can follow others in a run
+      model.clear();
+      error_seen = 0;
+      idle_mark = model.seq;
+      start_resets();
+      release_resets();
+
+      // one beat of row 32, taken at edge 277, then an idle fail input
+      wait_release_edge(275);
+      @(negedge clk);
+      push_beat(32, 0, bits(7, 7), 0);
+      wait_sent();
+      $display("note: beat of row 32 taken at edge %0d", last_accept_cycle - release_cycle + 1);
+
+      // READOUT of row 32 at edge 379, which waits for the open burst
+      wait_release_edge(379);
+      done_before = readouts_done;
+      cfg_access(1'b1, ADDR_READOUT, 32, ignored, ok, ACT_READOUT, 1'b1);
+      $display("note: READOUT of row 32 acknowledged near edge %0d", cfg_ack_cycle - release_cycle);
+
+      // second READOUT at edge 416, held behind the first
+      wait_release_edge(416);
+      $display("note: READOUT of row 33 raised at edge %0d", cycle - release_cycle + 1);
+      if (in_stream || readouts_done != done_before)
+        fail("the readout of row 32 streamed while its burst was open");
+
+      // No beat is in flight, so the close that the held READOUT causes falls here in the model.
+      model.close();
+      foreach (readouts[k])
+        if (readouts[k].row == 32)
+          readouts[k].low_seq = model.seq;
+      rd_mode = RD_READY;
+      fork
+        cfg_access(1'b1, ADDR_READOUT, 33, ignored, ok, ACT_READOUT, 1'b1);
+      join_none
+      #1;
+      waited = 0;
+      while (!cfg_ack) begin
+        @(posedge cfg_clk);
+        waited++;
+        if (waited > SECOND_ACK_BOUND) begin
+          fail($sformatf("READOUT of row 33 behind a readout of an open burst: no cfg_ack within %0d cfg_clk cycles",
+                         SECOND_ACK_BOUND));
+          return;
+        end
+      end
+      $display("note: READOUT of row 33 acknowledged after %0d cfg_clk cycles", waited);
+      if (readouts_done == done_before)
+        fail("READOUT of row 33 acknowledged before the readout of row 32 had streamed");
+      while (cfg_lock)
+        @(negedge cfg_clk);
+      wait_readouts("readouts behind an open burst", 3000);
+
+      // the burst is closed without an error
+      reg_read(ADDR_STATUS, status);
+      if (status[STATUS_BURST_OPEN])
+        fail($sformatf("STATUS 0x%08h has BURST_OPEN set after the burst was closed", status));
+      read_lanes();
+      $display("note: %0d lanes", lanes);
+      settle("burst closed behind two READOUT writes");
+      check_equal("BURSTS after the close", model.bursts, 1);
+
+      // a later beat of row 32 with a rising index starts a new burst
+      push_beat(32, 1, bits(20, 29), 1);
+      settle("beat of row 32 after the close");
+      check_equal("BURSTS after the next beat of row 32", model.bursts, 2);
+      check_row_range(32, 33, "rows after the close");
+
+      // A burst whose beats keep coming, with gaps well below the idle time
+      // that a close waits for, is not cut while a second READOUT is held.
+      // The readout of its row waits for the last beat and the burst counts once.
+      for (int index = 0; index < 32; index++)
+        push_beat(40, index, bits(4 * (index % 8), 4 * (index % 8) + 1 + index % 3), index == 31, 6 + (7 * index) % 15);
+      while (!model.open)
+        @(posedge clk);
+      readout(40);
+      if (!model.open || beat_queue.size() < 16)
+        fail($sformatf("only %0d beats of the burst were left when the second READOUT was written", beat_queue.size()));
+      readout(41);
+      wait_readouts("readouts behind a burst still being sent");
+      settle("burst still being sent behind two READOUT writes");
+      check_equal("BURSTS after a burst still being sent", model.bursts, 3);
+      check_row_range(40, 41, "rows after a burst still being sent");
+    endtask
+
     // CORE RESET
     task automatic reset_core(int hold_cycles);
       flush_input();
@@ -1479,6 +1612,7 @@ module fbe_tb;
       #(period_ns * 0.61);
       rst_n = 1'b1;
       rst_released_at = $realtime;
+      release_cycle = cycle;
       no_accept_until = cycle + 200;
       no_accept_reason = "after the rst_n release (sweep)";
     endtask
@@ -1601,6 +1735,197 @@ module fbe_tb;
       push_random_slot_bursts(200, 0, 64, 10, 2);
       settle("after rst_n");
       check_row_range(0, 63, "rows after rst_n");
+    endtask
+
+    // ACCESS REPEATED AFTER RST_N
+    // An access is acknowledged, cfg_req stays high and the port shows
+    // another access once cfg_ack is high. Two cfg_clk cycles later rst_n is
+    // asserted for about 30 ns. The access performed again after the release
+    // must be the one acknowledged, and cfg_ack must stay low from the
+    // assertion until then. A READOUT performed again is entered for its own
+    // row once the model has been reset.
+    task automatic access_across_rst(input bit we, input logic [11:0] addr, input logic [31:0] wdata,
+                                     input bit next_we, input logic [11:0] next_addr, input logic [31:0] next_wdata,
+                                     input string where, output logic [31:0] first_rdata,
+                                     output logic [31:0] repeat_rdata);
+      int waited;
+      int rises_before;
+      int id = -1;
+      first_rdata = '0;
+      repeat_rdata = '0;
+      while (cfg_lock)
+        @(negedge cfg_clk);
+      cfg_lock = 1;
+      @(negedge cfg_clk);
+      cfg_we = we;
+      cfg_addr = addr;
+      cfg_wdata = wdata;
+      cfg_req = 1'b1;
+      ack_replay = 0;
+      waited = 0;
+      while (!cfg_ack) begin
+        @(posedge cfg_clk);
+        waited++;
+        if (waited > ACK_LIMIT) begin
+          fail({where, ": no cfg_ack before rst_n"});
+          cfg_req = 1'b0;
+          cfg_lock = 0;
+          return;
+        end
+      end
+      first_rdata = cfg_rdata;
+      if (!we)
+        check_read(addr, first_rdata);
+
+      // the port changed while cfg_ack is high
+      @(negedge cfg_clk);
+      cfg_we = next_we;
+      cfg_addr = next_addr;
+      cfg_wdata = next_wdata;
+      repeat (2) @(posedge cfg_clk);
+      rises_before = cfg_ack_rises;
+      fork
+        reset_core(4);
+        begin
+          @(negedge rst_n);
+          #0.5;
+          if (cfg_ack)
+            fail({where, ": cfg_ack high just after rst_n was asserted"});
+        end
+      join
+      if (we && (addr & 12'hFFC) == ADDR_READOUT) begin
+        readout_t entry;
+        entry.id = readout_ids++;
+        entry.row = int'(wdata[9:0]);
+        entry.low_seq = model.seq;
+        entry.acked = 0;
+        entry.optional = 0;
+        entry.may_be_absent = 0;
+        readouts.push_back(entry);
+        id = entry.id;
+      end
+
+      // the access performed again
+      waited = 0;
+      while (!cfg_ack) begin
+        @(posedge cfg_clk);
+        waited++;
+        if (waited > ACK_LIMIT) begin
+          fail({where, ": the access was not performed again after the rst_n release"});
+          cfg_req = 1'b0;
+          cfg_lock = 0;
+          return;
+        end
+      end
+      if (cfg_ack_rises != rises_before + 1 || cfg_ack_rose_at < rst_released_at)
+        fail($sformatf("%s: cfg_ack rose %0d times from the assertion of rst_n at %0.1f ns to the repeat at %0.1f ns",
+                       where, cfg_ack_rises - rises_before, rst_asserted_at, cfg_ack_rose_at));
+      repeat_rdata = cfg_rdata;
+      if (!we)
+        check_read(addr, repeat_rdata);
+      foreach (readouts[k])
+        if (readouts[k].id == id)
+          readouts[k].acked = 1;
+      @(negedge cfg_clk);
+      cfg_req = 1'b0;
+      waited = 0;
+      while (cfg_ack) begin
+        @(posedge cfg_clk);
+        waited++;
+        if (waited > ACK_LIMIT) begin
+          fail({where, ": cfg_ack never fell after cfg_req fell"});
+          break;
+        end
+      end
+      ack_replay = 0;
+      cfg_lock = 0;
+    endtask
+
+    // fail_ready rises at the end of the sweep and stays high with no beat offered, so no clear follows it
+    task automatic ready_kept(string where, int cycles);
+      while (!fail_ready) begin
+        @(posedge clk);
+        if (cycle - release_cycle > READY_EDGE + 4) begin
+          fail($sformatf("%s: fail_ready still low %0d cycles after the rst_n release", where, cycle - release_cycle));
+          return;
+        end
+      end
+      repeat (cycles) begin
+        @(posedge clk);
+        if (!fail_ready) begin
+          fail({where, ": fail_ready fell after the sweep with no beat offered"});
+          return;
+        end
+      end
+    endtask
+
+    // A READOUT whose stream is held off by rd_ready until rst_n, so that
+    // exactly one readout of the row, the repeat, streams after the release.
+    task automatic readout_across_rst(int row, bit next_we, logic [11:0] next_addr, logic [31:0] next_wdata,
+                                      string where);
+      logic [31:0] first;
+      logic [31:0] again;
+      int done_before;
+      rd_mode = RD_STOPPED;
+      @(posedge clk);
+      access_across_rst(1'b1, ADDR_READOUT, 32'(row), next_we, next_addr, next_wdata, where, first, again);
+      done_before = readouts_done;
+      rd_mode = RD_READY;
+      ready_kept(where, 300);
+      wait_readouts(where, 3000);
+      wait_cycles(300);
+      check_equal({where, ": readouts streamed after the release"}, readouts_done - done_before, 1);
+      settle(where);
+    endtask
+
+    task automatic test_rst_repeat_access();
+      init();
+      repeat_access_cases();
+    endtask
+
+    task automatic repeat_access_cases();
+      logic [31:0] first;
+      logic [31:0] again;
+      int done_before;
+      for (int row = 70; row < 78; row++)
+        push_slot_row(row, 12, 0);
+      settle("rows before the repeated accesses");
+
+      // read of STATUS, port changed to a read of ID
+      access_across_rst(1'b0, ADDR_STATUS, '0, 1'b0, ADDR_ID, '0, "STATUS read across rst_n", first, again);
+      check_equal("STATUS read before rst_n", first,
+                  (lanes << 8) | (1 << STATUS_IDLE) | (int'(model.error_flag) << STATUS_ERROR));
+      check_equal("STATUS read performed again after rst_n", again, (lanes << 8) | (1 << STATUS_SWEEP));
+      settle("STATUS read across rst_n");
+
+      // READOUT, port changed to a READOUT of another row
+      readout_across_rst(70, 1'b1, ADDR_READOUT, 71, "READOUT across rst_n, then a READOUT on the port");
+
+      // READOUT, port changed to a CONTROL write of CLEAR and CLOSE
+      readout_across_rst(72, 1'b1, ADDR_CONTROL, CONTROL_CLEAR | CONTROL_CLOSE,
+                         "READOUT across rst_n, then CONTROL on the port");
+
+      // CONTROL write of CLOSE, port changed to a CLEAR
+      access_across_rst(1'b1, ADDR_CONTROL, CONTROL_CLOSE, 1'b1, ADDR_CONTROL, CONTROL_CLEAR,
+                        "CLOSE across rst_n", first, again);
+      ready_kept("CLOSE across rst_n", 300);
+      settle("CLOSE across rst_n");
+
+      // read of STATUS, port changed to a READOUT write
+      done_before = readouts_done;
+      access_across_rst(1'b0, ADDR_STATUS, '0, 1'b1, ADDR_READOUT, 73, "STATUS read across rst_n, then READOUT",
+                        first, again);
+      check_equal("STATUS read performed again after rst_n, READOUT on the port", again,
+                  (lanes << 8) | (1 << STATUS_SWEEP));
+      ready_kept("STATUS read across rst_n, then READOUT", 300);
+      if (in_stream || readouts_done != done_before)
+        fail("a readout streamed after a STATUS read was performed again");
+      settle("STATUS read across rst_n, then READOUT");
+
+      // capture after the resets
+      push_random_slot_bursts(60, 70, 8, 8, 1);
+      settle("capture after the repeated accesses");
+      check_row_range(70, 77, "rows after the repeated accesses");
     endtask
 
     // REGISTER PORT RESET
@@ -2331,10 +2656,12 @@ module fbe_tb;
         runner.test_framing();
         runner.error_row_alone();
         runner.error_index_alone();
+        runner.test_readout_open_burst();
       end
       "rst": begin
         runner.test_rst();
         runner.error_across_rst();
+        runner.repeat_access_cases();
       end
       "cfg_rst": begin
         runner.test_cfg_rst();
@@ -2345,6 +2672,8 @@ module fbe_tb;
         runner.error_incomplete_alone();
       end
       "elastic": runner.test_elastic();
+      "readout_open_burst": runner.test_readout_open_burst();
+      "rst_repeat_access": runner.test_rst_repeat_access();
       "random": runner.test_random();
       "second_run": runner.test_second_run();
       "error_kinds": runner.test_error_kinds();
