@@ -297,7 +297,12 @@ Commands
    the readout buffer and then streamed. A burst that was sent before the
    command may or may not be in the list, unless the host waited for ``IDLE``.
    While a readout is waiting, copying or streaming, a second ``READOUT`` write
-   is not acknowledged until the first has finished streaming. A readout
+   is not acknowledged until the first has finished streaming. A readout of a
+   row whose burst is open waits until the burst ends. If a second ``READOUT``
+   write is held behind it, the block closes that burst as ``CLOSE`` does, once
+   every beat taken has left the input and ``fail_valid`` has been low for 64
+   cycles in a row, so the first readout goes on and the port is freed when it
+   has streamed. A readout
    written during the sweep is acknowledged as usual and starts after the sweep
    has ended.
 
@@ -358,6 +363,10 @@ Ordering
      - The readout sees the list before or after the burst, and never a part
        of it. If the readout waits for the row, later bursts to that row wait
        behind it.
+   * - A readout of a row whose burst is open
+     - The readout waits for the end of the burst, which ``CLOSE`` gives. With
+       a second ``READOUT`` write held behind it, the block closes the burst
+       itself, as stated for ``READOUT``.
    * - Bursts to other rows while a row is held
      - Bursts are assigned to lanes in the order sent, so a burst to a held
        row also delays later bursts to other rows.
@@ -400,8 +409,11 @@ Resets
    or is in flight, while ``rst_n`` is asserted is performed after the release:
    ``cfg_ack`` stays low until then. An access that was already acknowledged when
    ``rst_n`` asserts, with ``cfg_req`` still high, loses its ``cfg_ack`` early
-   and is performed a second time after the release, so the host drops
-   ``cfg_req`` and repeats no command after a core reset.
+   and is performed a second time after the release, with the ``cfg_we``,
+   ``cfg_addr`` and ``cfg_wdata`` that it was acknowledged with, even if the
+   host has changed them since. The host therefore drops ``cfg_req``, for at
+   least one rising edge of ``cfg_clk``, and repeats no command after a core
+   reset.
 
 ``cfg_rst_n`` alone
    The register port is reset and ``cfg_ack`` goes low. Capture and readout go

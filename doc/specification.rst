@@ -268,6 +268,13 @@ hands the burst to a lane with a free buffer set. The lane starts loading the
 stored list at once, so the load overlaps the beat's trip through the buffer
 and the extractor.
 
+A readout waits in the same way while a lane holds its row, so an open burst
+whose ``fail_last`` was lost holds it until ``CLOSE``. A second ``READOUT``
+held on the register port would keep that ``CLOSE`` out, so the register file
+then closes the burst itself, as ``CLOSE`` does, once every beat taken has left
+the input unit and ``fail_valid`` has been low for 64 cycles. The input unit
+gives the row of the last beat taken and the idle flag for this.
+
 Latency
 -------
 
@@ -731,7 +738,11 @@ two-flop synchronizers, which ``test_mode`` makes transparent. The only signals
 that cross between the clock domains are the register port's request and
 acknowledge levels, each through a two-flop synchronizer. The address, data
 and read data that go with them are held still in registers while the levels
-are up.
+are up. ``rst_n`` also resets the port's handshake, so an access in flight is
+performed again after its release. The held fields are loaded once an access,
+under a flag that only ``cfg_rst_n`` (through a synchronizer of its own) and the
+fall of ``cfg_req`` clear, so the access performed again is the one that was
+acknowledged.
 
 Rules settled by the protocol models
 ------------------------------------
