@@ -730,22 +730,32 @@ proc signal_nets_crossing {areas} {
   return $found
 }
 
-# Global routes for the nets that have lost their wire, before they are routed in detail
-proc route_unwired_globally {} {
+# Global routes for the nets that have lost their wire, before they are routed in detail. Nets named in keep lost
+# only their wire and are routed along the global routes they already have.
+proc route_unwired_globally {{keep {}}} {
+  set kept [dict create]
+  foreach name $keep {
+    dict set kept $name 1
+  }
   set unwired {}
   foreach net [[block] getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+        && ![dict exists $kept [$net getName]]} {
       lappend unwired [$net getName]
     }
   }
-  set_nets_to_route $unwired
-  global_route
+  if {[llength $unwired]} {
+    set_nets_to_route $unwired
+    global_route
+  }
 }
 
 # Trunks moved by a later route. Detailed routing and the ECO route the signals with the trunks first, yet the
 # router still moved a few trunk wires to make way, down to Metal3 or to single width (run 027). Each round takes
 # up the trunk nets with such a piece and every signal wire within 3 um of it, routes the trunks on the trunk layers
-# alone, with a keep-out over each narrow step, and then the signals. Returns the pieces left.
+# alone, with a keep-out over each narrow step, and then the signals. The signals taken up keep their global routes.
+# Routed globally again among the detailed wires of a crowded lane, they went round it, one of them from 56 to
+# 718 um, and setup fell from +0.01 to -1.13 ns (run 057). Returns the pieces left.
 proc mend_trunks {report label {rounds 4}} {
   set trunks [long_life::ruled_trunk_nets]
   set names [lmap net $trunks {$net getName}]
@@ -773,8 +783,10 @@ proc mend_trunks {report label {rounds 4}} {
     foreach name [dict keys $nets] {
       odb::dbWire_destroy [[[block] findNet $name] getWire]
     }
+    set cleared {}
     foreach net [signal_nets_crossing $areas] {
       odb::dbWire_destroy [$net getWire]
+      lappend cleared [$net getName]
     }
     lassign [split $::signal_layers -] bottom_layer top_layer
     if {[catch {route_trunks} message]} {
@@ -784,7 +796,7 @@ proc mend_trunks {report label {rounds 4}} {
     foreach keepout $keepouts {
       odb::dbObstruction_destroy $keepout
     }
-    route_unwired_globally
+    route_unwired_globally $cleared
     route_signals -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer {*}[trunk_route_options $names]
   }
   set pieces [long_life::trunk_pieces $trunks $::trunk_layers $reach]
