@@ -314,6 +314,41 @@ for {set round 1} {1} {incr round} {
 report_line $report "router violations after the ECO: [detailed_route_num_drvs]"
 report_trunk_pieces $report "after the ECO"
 
+# TRUNK SPACING
+# The router keeps a trunk's rule spacing along a parallel run, but corner to corner it keeps only the layer's
+# own. In run 057 the end of a trunk on Metal5 stood 0.417 um from the corner of a grid via's landing, against the
+# rule's 0.42. A trunk net with such a gap is routed again on the trunk layers round a keep-out that grows the other
+# shape by the rule's spacing, for up to three rounds.
+for {set round 1} {$round <= 3} {incr round} {
+  set violations [long_life::trunk_spacing $trunks $trunk_layers]
+  report_line $report "trunk spacing violations, round $round: [llength $violations]"
+  if {![llength $violations]} {
+    break
+  }
+  set keepouts {}
+  set nets [dict create]
+  foreach violation $violations {
+    lassign [dict get $violation other_box] x0 y0 x1 y1
+    set grow [dict get $violation need]
+    set layer [[[ord::get_db] getTech] findLayer [dict get $violation layer]]
+    lappend keepouts [odb::dbObstruction_create [block] $layer [expr {$x0 - $grow}] [expr {$y0 - $grow}] \
+      [expr {$x1 + $grow}] [expr {$y1 + $grow}]]
+    dict set nets [dict get $violation net] 1
+  }
+  foreach name [dict keys $nets] {
+    odb::dbWire_destroy [[[block] findNet $name] getWire]
+  }
+  set_routing_layers -signal [join [list [lindex $trunk_layers 0] [lindex $trunk_layers end]] -]
+  set_nets_to_route [dict keys $nets]
+  global_route
+  set_routing_layers -signal $signal_layers
+  route_trunks
+  foreach keepout $keepouts {
+    odb::dbObstruction_destroy $keepout
+  }
+}
+report_trunk_pieces $report "after the spacing rounds"
+
 # FILL
 filler_placement $fill_cells
 check_placement -verbose
