@@ -195,6 +195,62 @@ proc repair_limits {slew_margin cap_margin} {
   read_scene_constraints $::repair_scenes
 }
 
+# PORT BUFFERS
+# Every switching input drives a buffer, an inverter or registers next to its pin, as sign-off asks. Setup repair at placement may
+# take one away where only set_max_delay times the port: on the 2:1 outline it removed the buffer of cfg_rst_n (run
+# 058). Such a port gets a buffer again in the first row inside its pin, held from later repair. Returns the count.
+set port_buffer_cell sg13g2_buf_1
+proc restore_port_buffers {report} {
+  lassign [core_box] core_x0 core_y0 core_x1 core_y1
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set restored 0
+  foreach port [[block] getBTerms] {
+    set name [$port getName]
+    set net [$port getNet]
+    if {[$port getIoType] ne "INPUT" || $net eq "NULL" || $name in $clock_ports} {
+      continue
+    }
+    set logic 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      set cell [lindex [get_lib_cells */[$master getName]] 0]
+      if {$cell ne "" && ![$master isSequential] && ![get_property $cell is_buffer]
+          && ![get_property $cell is_inverter] && [llength [get_lib_pins -of_objects $cell -filter "direction == output"]]} {
+        set logic 1
+      }
+    }
+    if {!$logic} {
+      continue
+    }
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {[microns [$box yMin]] < $core_y0} {
+      set y [expr {$core_y0 + 1.0}]
+    } elseif {[microns [$box yMax]] > $core_y1} {
+      set y [expr {$core_y1 - 4.0}]
+    } elseif {[microns [$box xMin]] < $core_x0} {
+      set x [expr {$core_x0 + 1.0}]
+    } else {
+      set x [expr {$core_x1 - 4.0}]
+    }
+    set buffer_name [string map {[ _ ] _} $name]_port_buffer
+    insert_buffer -net [$net getName] -buffer_cell $::port_buffer_cell -buffer_name $buffer_name \
+      -net_name ${buffer_name}_net -location [list $x $y]
+    set buffer [[lindex [[$port getNet] getITerms] 0] getInst]
+    $buffer setDoNotTouch 1
+    report_line $report [format "%s: port buffer %s restored at (%.1f, %.1f) before %d pins" $name \
+      [$buffer getName] $x $y [expr {[llength [[[$buffer findITerm X] getNet] getITerms]] - 1}]]
+    incr restored
+  }
+  return $restored
+}
+
 # REPAIR
 # Timing is repaired on the extracted wires, and slew and load before and after it. Nets on cells that changed or
 # moved, and nets that gained or lost pins, have their wires taken away, and the router joins them again. A second
@@ -208,6 +264,9 @@ for {set round 1} {$round <= 2} {incr round} {
   set before [cell_states]
   set pins_before [pin_counts]
   global_route -start_incremental
+  if {$round == 1} {
+    restore_port_buffers $report
+  }
   repair_limits $eco_slew_margin $eco_limit_margin
   repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
