@@ -107,7 +107,7 @@ set name_patterns {
   setup         {rebuffer* split*}
   fanout        {fanout* load_slew* max_cap* max_length* wire*}
   hold          {hold*}
-  port          {input* output*}
+  port          {input* output* *_port_buffer*}
   stitch        {scan_tail*}
 }
 set count [dict create]
