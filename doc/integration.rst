@@ -7,18 +7,18 @@ with its long axis along the channel. Fail beats enter on the west edge, row
 lists leave on the east edge, the register port is on the north edge and the
 clock, resets and scan ports are at the centre of the south edge. What is seen
 at the ports and registers is given in the Tamandua-FBE interface note. The
-notes describe release 1.6, which passed the whole sign-off and the project's
-own checks in run 049 (section Revisions gives what changed), and which release
-1.7 rebuilds unchanged. Its outline is smaller than that of releases 1.3 to
-1.5, so its pins and feed points stand elsewhere, and its pin table differs
-from theirs. Release 1.7 adds a 2:1 derivative, described in its own section.
+notes describe release 1.8, which passed the whole sign-off and the project's
+own checks in run 057 (section Revisions gives what changed). Its outline,
+pins and feed points are those of releases 1.6 and 1.7, which differ from
+those of releases 1.3 to 1.5. The 2:1 derivative, added in release 1.7, is
+described in its own section.
 
 Outline and pins
 ----------------
 
 The die is 4805.28 x 1202.04 um (5.776 mm2, aspect 3.9976). The core stands
 9.6 um inside the east and west edges and 7.56 um inside the north and south
-edges, and holds the 15 SRAM macros and 131,142 cells at 62.85% (run 049;
+edges, and holds the 15 SRAM macros and 135,390 cells at 63.33% (run 057;
 Tamandua-FBE specification, sections Size and Floorplan). Pins stand on the die edge in the stretches that
 the SRAM rows leave free.
 
@@ -125,15 +125,16 @@ corner, SRAM clock pins included.
 ===========  =======  ===================  ============  ===
 Clock        Corner   Insertion delay, ns  Skew, ns      Run
 ===========  =======  ===================  ============  ===
-``clk``      slow     2.200                0.509         049
-``clk``      typical  1.360                0.313         049
-``clk``      fast     0.915                0.213         049
-``cfg_clk``  slow     0.382                0.018         049
-``cfg_clk``  typical  0.238                0.017         049
-``cfg_clk``  fast     0.160                0.016         049
+``clk``      slow     2.443                0.532         057
+``clk``      typical  1.482                0.330         057
+``clk``      fast     0.982                0.227         057
+``cfg_clk``  slow     0.364                0.018         057
+``cfg_clk``  typical  0.228                0.017         057
+``cfg_clk``  fast     0.155                0.016         057
 ===========  =======  ===================  ============  ===
 
-Release 1.5 measured 2.367 ns and 0.533 ns at slow (run 044).
+Releases 1.6 and 1.7 measured 2.200 ns and 0.509 ns at slow (run 049), release
+1.5 2.367 ns and 0.533 ns (run 044).
 
 The budgets below are the delays outside the block that its constraints
 assume, counted from the clock's mean arrival at the block's registers: from
@@ -185,7 +186,7 @@ Scan
 
 The block has full scan in 31 chains. Chains 0 to 29 are clocked by ``clk``
 and hold 635 or 636 flops each, and chain 30 is clocked by ``cfg_clk`` and holds
-60 flops (run 016). No chain crosses between the clocks. Chain ``n`` runs from
+63 flops (run 057). No chain crosses between the clocks. Chain ``n`` runs from
 ``scan_in[n]`` to ``scan_out[n]``, both on the south edge.
 
 * Shift: ``test_mode`` and ``scan_en`` at 1, both clocks at 50 MHz, and
@@ -199,7 +200,7 @@ drive ``scan_out`` low. Placement stitches them by place, and the clock tree
 stage stitches each chain again so that neighbouring flops of one clock leaf
 follow each other; it writes the order of every chain, flop by flop, to
 ``scan_chains.txt`` in the build folder. The chip's scan patterns must take
-release 1.6's chain file, since every chain's order changed. A chain never ends on
+release 1.8's chain file, since every chain's order changed. A chain never ends on
 the first flop of a synchronizer.
 
 Power
@@ -220,16 +221,16 @@ elsewhere, we regenerate the feed points and repeat the analysis.
 ==========================================  =====================================  ===
 Figure                                      Value                                  Run
 ==========================================  =====================================  ===
-Power on the testbench workload             60.85 mW (typical)                     049
+Power on the testbench workload             60.91 mW (typical)                     057
 Power on the testbench workload, slow       49.0 mW (release 1.3)                  036
-Static IR drop, worst rail                  0.076% (0.92 mV)                       049
+Static IR drop, worst rail                  0.106% (1.27 mV)                       057
 Feed points                                 954 VDD, 960 VSS                       049
-Grid current density                        all 1,556,883 segments and vias        049
+Grid current density                        all 1,570,399 segments and vias        057
                                             within half the DC limit
 ==========================================  =====================================  ===
 
-The drops of the block and of the chip add. The block uses 0.076% of the 3%
-per rail, so the chip's grid may drop up to 2.92% between the supply and the
+The drops of the block and of the chip add. The block uses 0.106% of the 3%
+per rail, so the chip's grid may drop up to 2.89% between the supply and the
 strap crossings over the block.
 
 Keep-outs and routing layers
@@ -257,42 +258,43 @@ The views carry the tester line's long-life setup:
   chip must also meet on the nets that it drives into the block
 * clock trunks, from each clock root to the last buffer level, on Metal4 and
   Metal5 at double width (0.4 um) and double spacing (0.42 um to every other
-  net's shape, pin drops included). In release 1.6 every one of 1,259 trunk
-  nets holds both: 381,384 um of trunk wire, none off the layers or narrow,
-  and no spacing violation over 45,630 trunk shapes (run 049)
+  net's shape, pin drops included). In release 1.8 every one of 1,225 trunk
+  nets holds both: 387,931 um of trunk wire, none off the layers or narrow,
+  and no spacing violation over 48,579 trunk shapes (run 057)
 * a power grid checked against half the technology LEF's DC current limits
 
 Revisions
 ---------
 
-Release 1.6 is a new base-layer release. Every mask may have changed against
-release 1.5, and its function is release 1.5's, now in the RTL.
+Release 1.8 is a new base-layer release of both outlines. Every mask may have
+changed against release 1.7. Two cases of the register port behave as the
+interface note now gives them (sections Commands and Resets): a second
+``READOUT`` held behind a readout of an open burst makes the block close that
+burst, and an access performed again after ``rst_n`` uses the fields that it
+was acknowledged with. ``ID`` is unchanged, so software cannot tell the two
+releases apart by it.
 
 ============================  ==========================  ==========================================
-Item                          Release 1.5                 Release 1.6
+Item                          Release 1.7                 Release 1.8
 ============================  ==========================  ==========================================
 ``ID``                        0x4642_4502                 0x4642_4502
-``STATUS`` bit 5              ``ERROR``                   ``ERROR``
-Die                           4823.04 x 1205.82 um        4805.28 x 1202.04 um
-Pins                          pin plan on that outline    same plan, places follow the outline (pin
-                                                          table)
-Feed points                   960 VDD, 960 VSS            954 VDD, 960 VSS, written again
-Placed cells                  131,344                     131,142
-Scan chains                   30 + 1, longest 636         30 + 1, longest 636, each stitched again by
-                                                          clock leaf
-Spare cells                   31 clusters of 12           32 clusters, one beside the register port's
-                                                          read data registers
-Views                         written by the metal-only   written again from release 1.6's database
-                              change's flow
+Register port                 as release 1.6              the two cases above
+Die, pins, feed points        release 1.6's               release 1.6's
+Registers                     19,115                      19,136
+Placed cells                  131,142                     135,390
+Scan chains                   30 + 1, longest 636,        30 + 1, longest 636, ``cfg_clk`` chain of
+                              ``cfg_clk`` chain of 60     63, each stitched again
+Views                         written from release 1.6's  written again from release 1.8's database
+                              database
 ============================  ==========================  ==========================================
 
-The chip's scan patterns, floorplan and supply straps must take release 1.6's
-chain file, pin table and feed points.
+The chip's scan patterns must take release 1.8's chain file. The pin table and
+feed points are those of releases 1.6 and 1.7.
 
 Views
 -----
 
-``make views`` writes every view of release 1.6 to ``build/fbe/views/`` from
+``make views`` writes every view of release 1.8 to ``build/fbe/views/`` from
 the routed database and then compares the views with that database. The
 corners are slow
 (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C, with the SRAMs
@@ -344,14 +346,14 @@ comparator bank. Its function, ports, registers, resets, clocks, port budgets,
 long-life setup and timing budgets are those of the 4:1 block, and the sections
 above hold for it, except for what this section gives. It is built from the
 same commit with ``make ... OUTLINE=2to1`` and signed off under its own
-configuration (release 1.7, run 052; the release build reproduces it).
+configuration (release 1.8, run 058).
 
 The die is 3388.32 x 1697.22 um (5.751 mm2, aspect 1.9964), with the core
 9.6 um inside the east and west edges and 7.56 um inside the north and south
 edges. The banks stand four a row along the north and south edges, the
 directory SRAMs upright against the east edge, and the buffer SRAMs at the west
 end (Tamandua-FBE specification, section Floorplan, subsection The 2:1
-outline). The core holds 131,791 cells at 63.09%.
+outline). The core holds 132,084 cells at 62.85% (run 058).
 
 =====  ====  ======  ===================  ===================================
 Edge   Pins  Layer   Pins span            Pitch and stretch
@@ -372,12 +374,12 @@ derivative's floorplan database. The orientations allowed are those of the
 ===========  =======  ===================  ============  ===
 Clock        Corner   Insertion delay, ns  Skew, ns      Run
 ===========  =======  ===================  ============  ===
-``clk``      slow     2.382                0.518         052
-``clk``      typical  1.458                0.331         052
-``clk``      fast     0.981                0.242         052
-``cfg_clk``  slow     0.618                0.007         052
-``cfg_clk``  typical  0.380                0.008         052
-``cfg_clk``  fast     0.260                0.008         052
+``clk``      slow     2.329                0.487         058
+``clk``      typical  1.422                0.303         058
+``clk``      fast     0.944                0.211         058
+``cfg_clk``  slow     0.379                0.020         058
+``cfg_clk``  typical  0.238                0.020         058
+``cfg_clk``  fast     0.162                0.020         058
 ===========  =======  ===================  ============  ===
 
 The chip must advance ``clk`` at the derivative's pin by its own insertion
@@ -386,15 +388,15 @@ delay, which its Liberty views give, not by the 4:1 block's.
 ==========================================  =====================================  ===
 Figure                                      Value                                  Run
 ==========================================  =====================================  ===
-Power on the testbench workload             61.23 mW (typical)                     052
-Static IR drop, worst rail                  0.088% (1.06 mV)                       052
+Power on the testbench workload             61.28 mW (typical)                     058
+Static IR drop, worst rail                  0.115% (1.38 mV)                       058
 TopMetal1 stripes                           112 VDD, 113 VSS                       052
 Feed points                                 896 VDD, 904 VSS, at 8 strap pairs     052
-Grid current density                        all 1,555,526 segments and vias        052
+Grid current density                        all 1,536,697 segments and vias        058
                                             within half the DC limit
-Trunk nets                                  1,206, 343,567 um, none off Metal4     052
+Trunk nets                                  1,231, 368,423 um, none off Metal4     058
                                             and Metal5 or narrow, no spacing
-                                            violation over 45,638 shapes
+                                            violation over 46,937 shapes
 ==========================================  =====================================  ===
 
 The chip's TopMetal2 straps keep the 4:1 block's pitch and first place (VDD at
@@ -402,7 +404,7 @@ The chip's TopMetal2 straps keep the 4:1 block's pitch and first place (VDD at
 on this die. Its feed points are in ``signoff/fbe_2to1_power.toml``.
 
 The derivative has the same 31 scan chains, 30 on ``clk`` of 635 or 636 flops
-and one on ``cfg_clk`` of 60, on the same ports, but each chain's order is
+and one on ``cfg_clk`` of 63, on the same ports, but each chain's order is
 the derivative's own: the chip's patterns must take the chain file of its
 build (``build/fbe_2to1/scan_chains.txt``). ``make views OUTLINE=2to1`` writes
 its views, with the same file names, to ``build/fbe_2to1/views/``.

@@ -302,9 +302,8 @@ Commands
    write is held behind it, the block closes that burst as ``CLOSE`` does, once
    every beat taken has left the input and ``fail_valid`` has been low for 64
    cycles in a row, so the first readout goes on and the port is freed when it
-   has streamed. A readout
-   written during the sweep is acknowledged as usual and starts after the sweep
-   has ended.
+   has streamed. A readout written during the sweep is acknowledged as usual
+   and starts after the sweep has ended.
 
 ``CLEAR``
    The write is acknowledged when the clear takes effect, after any readout

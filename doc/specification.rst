@@ -424,8 +424,10 @@ round are in the run records.
 Release 1.6 (run 049) places 131,142 cells with 2.283 mm2 of cells: shift hold
 buffers 1,737, ties 5,250, fanout and transition buffers 2,013, rebuilt gates
 3,839 and setup repair 23,566. Against run 045 that is 6,356 cells fewer, and
-against release 1.5 202 fewer. The targets of at most 118,000 cells and 2.16
-mm2 are not met and stay open.
+against release 1.5 202 fewer. Release 1.8 (run 057), with 21 more registers
+on a new placement, places 135,390 cells with 2.311 mm2: its fanout and
+transition buffers (4,791) and rebuilt gates (9,374) follow the placement. The
+targets of at most 118,000 cells and 2.16 mm2 are not met and stay open.
 
 Floorplan
 ---------
@@ -684,8 +686,8 @@ is sized up too. On the routes the ECO's window for tap leads ends at what the
 skew limit leaves after the latest register, less 0.04 ns, where that is
 under 0.4 ns.
 
-The figures below derive the limits for three lanes (19,136 clock sinks, 20 of
-them SRAM clock pins). Eight sinks a cluster need 2,392 leaf buffers, and a
+The figures below derive the limits for three lanes (19,156 clock sinks, 20 of
+them SRAM clock pins). Eight sinks a cluster need 2,395 leaf buffers, and a
 fanout of eight between levels gives four levels above them for the count
 alone. The tree spans the band's 4,835 um, and a buffer drives at most about
 600 um of double-width trunk within the 0.5 ns clock slew limit at slow, so the

@@ -69,4 +69,6 @@ Run   Netlist                     Stage      WNS (ns)  TNS (ns)   Hold      Over
 054   run 052, power sizing       grt        +0.237    0.000      n/a       5,773     n/a  n/a         ``051_054_outline_2to1.rst``
 055   release 1.7, 2:1            sign-off   +0.110    0.000      +0.125    5,773     0    2.288       ``055_056_release_1_7.rst``
 056   release 1.7, 4:1            sign-off   +0.116    0.000      +0.121    4,683     0    2.283       ``055_056_release_1_7.rst``
+057   release 1.8, 4:1            sign-off   +0.083    0.000      +0.126    3,543     0    2.311       ``057_058_release_1_8.rst``
+058   release 1.8, 2:1            sign-off   +0.089    0.000      +0.129    6,070     0    2.275       ``057_058_release_1_8.rst``
 ====  ==========================  =========  ========  =========  ========  ========  ===  ==========  ===================================

@@ -22,18 +22,22 @@ records are in [runs/](runs/index.rst). The placement by unit is in
 [doc/place_units.png](doc/place_units.png) and, for the 2:1 outline,
 [doc/place_units_2to1.png](doc/place_units_2to1.png).
 
-**Status: release 1.7 is signed off on both outlines, each with three
-targets pending.** Its tag `v1.7` stands on the commit that adds
-`runs/release_1_7.rst`; its layouts are those of commit 51df6ff, and commit
-b1efdd4 records the derivative's sign-off figures. Release 1.7 keeps release
-1.6's sources and 4:1 layout, which `make signoff` rebuilt exactly (run 056,
-SIGNOFF PASS with the record check held to run 049's rows), and adds the 2:1
-derivative `fbe_2to1` (run 055, SIGNOFF PASS with `--record`). Both release
-runs passed, and CI passed on commit b1efdd4 in a fresh clone with an empty HOME in
-1,227 s (`runs/ci.rst`). On both outlines the placed cells (131,142 and
-131,791), cell area (2.283 and 2.288 mm2) and power (60.85 and 61.23 mW)
-miss the targets of 118,000, 2.16 mm2 and 60.2 mW; `signoff/pending` holds
-each with its best figure, what limits it and what was tried.
+**Status: release 1.8 is signed off on both outlines, each with three
+targets pending.** Release 1.8 changes two cases of the register port, which
+the interface note gives (sections Commands and Resets): a second `READOUT`
+held behind a readout of a row whose burst is open now makes the block close
+that burst, and an access performed again after `rst_n` keeps the fields it
+was acknowledged with. Both outlines were laid out again on the flow of commit
+509284e: run 057 (4:1) and run 058 (2:1), each `make signoff
+SIGNOFF_ARGS=--record`, SIGNOFF PASS with 29 checks and all ten own steps
+(`runs/057_058_release_1_8.rst`). RELEASE_RUNS_AND_CI On both outlines the
+placed cells (135,390 and 132,084), cell area (2.311 and 2.275 mm2) and power
+(60.91 and 61.28 mW) miss the targets of 118,000, 2.16 mm2 and 60.2 mW;
+`signoff/pending` holds each with its best figure, what limits it and what was
+tried.
+
+Release 1.7 (tag `v1.7`, commit 43c5529; layouts 51df6ff) was release 1.6's
+sources and 4:1 layout with the 2:1 derivative added (runs 055 and 056).
 
 Release 1.6 (tag `v1.6`, commit 066c9be; layout 0ea8b1b, sign-off figures
 9749a62) was release 1.5's function on an outline redrawn at 63% and 4:1 (run
@@ -51,58 +55,56 @@ tags; the commits above stand for them.
 
 ## Targets and results
 
-The figures of release 1.7 come from runs 055 and 056 (`runs/055_056_release_1_7.rst`),
-built from empty folders on clean clones of commit 51df6ff at eight threads:
-`make signoff` for the 4:1 block, which rebuilt release 1.6's layout exactly
-(its routed DEF equals run 049's), and `make signoff OUTLINE=2to1
-SIGNOFF_ARGS=--record` for the derivative. Release 1.6's figures are run 049's
-(commit 0ea8b1b). The lane count was decided in run 002.
+The figures of release 1.8 come from runs 057 and 058
+(`runs/057_058_release_1_8.rst`), built at eight threads; release 1.7's 4:1
+figures are run 056's, equal to run 049's (commit 51df6ff). The lane count was
+decided in run 002.
 
-| Target | Specification | Release 1.7, 4:1 (`fbe`) | Release 1.7, 2:1 (`fbe_2to1`) | Release 1.6 | Run, commit |
+| Target | Specification | Release 1.8, 4:1 (`fbe`) | Release 1.8, 2:1 (`fbe_2to1`) | Release 1.7, 4:1 | Run, commit |
 |---|---|---|---|---|---|
-| Whole-row rate | at least 995 beats per 1,000 cycles | 998 | 998 | 998 | 056, 055, 51df6ff, bench `workload` |
-| Short-burst rate per lane | at least 142 | 180 (540 with 3 lanes) | 180 | 180 | 056, 055, bench `short_burst` |
+| Whole-row rate | at least 995 beats per 1,000 cycles | 998 | 998 | 998 | 057, 058, bench `workload` |
+| Short-burst rate per lane | at least 142 | 180 (540 with 3 lanes) | 180 | 180 | 057, 058, bench `short_burst` |
 | Lane count | 2 to 6, at least 3 for the whole-row rate | 3 | 3 | 3 | 002 |
 | Latency, input port to the lane's merge port, without contention | at most 8 cycles | at most 7 cycles | the same RTL | 7 | 018, 3380fc4, latency probe; in CI |
-| Placed cells | at most 118,000 | 131,142 (pending) | 131,791 (pending) | 131,142 | 056, 055, sign-off placement |
-| Standard-cell area | at most 2.16e6 um2 | 2.2833e6 um2 (pending) | 2.2885e6 um2 (pending) | 2.2833e6 um2 | 056, 055, sign-off `cell_area_um2` |
-| Outline | 63% plus or minus one point; 4:1 at release 1.6's outline, or 2:1 within 1% under 5.90 mm2 | 4805.28 x 1202.04 um, 5.776 mm2, aspect 3.9976, 62.85% | 3388.32 x 1697.22 um, 5.751 mm2, aspect 1.9964, 63.09% | as release 1.7, 4:1 | 056, 055, sign-off goals, floorplan check |
-| Power on the workload, typical | at most 60.2 mW | 60.85 mW (pending), 15.50 mW in the clock | 61.23 mW (pending), 15.71 mW in the clock | 60.85 mW | 056, 055, sign-off power |
-| Setup, slow, 150 MHz, OCV and aging, both modes | no negative slack | +0.116 ns | +0.110 ns | +0.116 ns | 056, 055, sign-off slack |
-| Hold, slow and fast, both modes | no negative slack | +0.121 ns | +0.125 ns | +0.121 ns | 056, 055, sign-off slack |
-| Insertion delay, clk, every corner | at most 3.0 ns | 2.200, 1.360, 0.915 ns (slow, typical, fast) | 2.382, 1.458, 0.981 ns | 2.200, 1.360, 0.915 ns | 056, 055, clock tree check |
-| Skew, clk, every corner, SRAM pins included | at most 0.6 ns | 0.509, 0.313, 0.213 ns | 0.518, 0.331, 0.242 ns | 0.509, 0.313, 0.213 ns | 056, 055, clock tree check |
-| Trunk width, Metal4 and Metal5 | double width (0.4 um) on every trunk net | 1,259 trunk nets, 381,384 um, no piece off the layers or narrow | 1,206 nets, 343,567 um, the same | as release 1.7, 4:1 | 056, 055, trunk check |
-| Trunk spacing, Metal4 and Metal5 | double spacing (0.42 um) to every other net | 0 violations over 45,630 trunk shapes | 0 over 45,638 | 0 | 056, 055, trunk check |
-| Maximum transition | 1.0 ns data, 0.5 ns clock | met at every corner and mode | met | met | 056, 055, sign-off electrical |
-| Pins | fixed, from the pin plan | 359 pins at their planned places, buses in bit order | the same plan on the 2:1 stretches | as release 1.7, 4:1 | 056, 055, floorplan check |
-| Static IR drop | at most 3% per rail | 0.076% (0.92 mV) | 0.088% (1.06 mV) | 0.076% | 056, 055, sign-off ir |
-| Current density | half the technology LEF's DC limit | every one of 1,556,883 segments and vias | every one of 1,555,526 | met | 056, 055, current check on sign-off's currents |
-| Scan | full scan, at most 700 flops a chain | 30 + 1 chains, longest 636, shift simulation passes | the same | the same | 056, 055 |
-| Spare cells | a cluster within 150 um of the register port's read data registers | a cluster at their centre, 32 clusters | a cluster at their centre, 41 clusters | as release 1.7, 4:1 | 056, 055, placement report |
-| DRC and LVS | clean | clean (macros as black boxes) | clean | clean | 056, 055 |
-| Four-state reset, views | pass | pass; views 43 of 43 items | pass; 43 of 43 | pass; 43 of 43 | 056, 055 |
+| Placed cells | at most 118,000 | 135,390 (pending) | 132,084 (pending) | 131,142 | 057, 058, sign-off placement |
+| Standard-cell area | at most 2.16e6 um2 | 2.3105e6 um2 (pending) | 2.2748e6 um2 (pending) | 2.2833e6 um2 | 057, 058, sign-off `cell_area_um2` |
+| Outline | 63% plus or minus one point; 4:1 at release 1.6's outline, or 2:1 within 1% under 5.90 mm2 | 4805.28 x 1202.04 um, 5.776 mm2, aspect 3.9976, 63.33% | 3388.32 x 1697.22 um, 5.751 mm2, aspect 1.9964, 62.85% | the same die, 62.85% | 057, 058, sign-off goals, floorplan check |
+| Power on the workload, typical | at most 60.2 mW | 60.91 mW (pending), 15.31 mW in the clock | 61.28 mW (pending), 15.81 mW in the clock | 60.85 mW | 057, 058, sign-off power |
+| Setup, slow, 150 MHz, OCV and aging, both modes | no negative slack | +0.083 ns | +0.089 ns | +0.116 ns | 057, 058, sign-off slack |
+| Hold, slow and fast, both modes | no negative slack | +0.126 ns | +0.129 ns | +0.121 ns | 057, 058, sign-off slack |
+| Insertion delay, clk, every corner | at most 3.0 ns | 2.443, 1.482, 0.982 ns (slow, typical, fast) | 2.329, 1.422, 0.944 ns | 2.200, 1.360, 0.915 ns | 057, 058, clock tree check |
+| Skew, clk, every corner, SRAM pins included | at most 0.6 ns | 0.532, 0.330, 0.227 ns | 0.487, 0.303, 0.211 ns | 0.509, 0.313, 0.213 ns | 057, 058, clock tree check |
+| Trunk width, Metal4 and Metal5 | double width (0.4 um) on every trunk net | 1,225 trunk nets, 387,931 um, no piece off the layers or narrow | 1,231 nets, 368,423 um, the same | 1,259 nets, 381,384 um, the same | 057, 058, trunk check |
+| Trunk spacing, Metal4 and Metal5 | double spacing (0.42 um) to every other net | 0 violations over 48,579 trunk shapes | 0 over 46,937 | 0 | 057, 058, trunk check |
+| Maximum transition | 1.0 ns data, 0.5 ns clock | met at every corner and mode | met | met | 057, 058, sign-off electrical |
+| Pins | fixed, from the pin plan | 359 pins at their planned places, buses in bit order | the same plan on the 2:1 stretches | as release 1.8, 4:1 | 057, 058, floorplan check |
+| Static IR drop | at most 3% per rail | 0.106% (1.27 mV) | 0.115% (1.38 mV) | 0.076% | 057, 058, sign-off ir |
+| Current density | half the technology LEF's DC limit | every one of 1,570,399 segments and vias | every one of 1,536,697 | met | 057, 058, current check on sign-off's currents |
+| Scan | full scan, at most 700 flops a chain | 30 + 1 chains, longest 636, shift simulation passes | the same | the same | 057, 058 |
+| Spare cells | a cluster within 150 um of the register port's read data registers | a cluster at their centre, 32 clusters | a cluster at their centre, 41 clusters | as release 1.8, 4:1 | 057, 058, placement report |
+| DRC and LVS | clean | clean (macros as black boxes) | clean | clean | 057, 058 |
+| Four-state reset, views | pass | pass; views 43 of 43 items | pass; 43 of 43 | pass; 43 of 43 | 057, 058 |
 
 Size classes of run 045 (release 1.5's function on release 1.4's flow, before
-any recovery), of release 1.6 and the 4:1 block of release 1.7, and of the 2:1
-derivative, from `scripts/cell_breakdown.tcl`; the specification's section
+any recovery), of releases 1.6 and 1.7 on the 4:1 outline, and of both outlines
+of release 1.8, from `scripts/cell_breakdown.tcl`; the specification's section
 Size says what each class serves:
 
-| Class | Run 045 | Release 1.6 and 1.7, 4:1 (runs 049, 056) | Release 1.7, 2:1 (runs 052, 055) |
-|---|---|---|---|
-| Synthesized cells left after repair | 82,951 | 85,773 | 85,345 |
-| Gates rebuilt by setup repair | 8,821 | 3,839 | 4,895 |
-| Setup repair buffers and inverters | 22,682 | 23,566 | 22,846 |
-| Fanout, transition and capacitance buffers | 5,007 | 2,013 | 2,335 |
-| Clock tree buffers | 4,001 | 3,707 | 3,899 |
-| Hold buffers | 833 | 927 | 1,166 |
-| Scan enable tree | 3,310 | 3,262 | 3,295 |
-| Hold buffers on scan shift paths | 2,816 | 1,737 | 1,469 |
-| Port buffers | 329 | 330 | 330 |
-| Tie cells | 6,034 | 5,250 | 5,265 |
-| Spare cells and their ties | 713 | 736 | 943 |
-| Antenna diodes, scan output inverters | 1 | 2 | 3 |
-| Placed cells | 137,498 | 131,142 | 131,791 |
+| Class | Run 045 | Releases 1.6 and 1.7, 4:1 (runs 049, 056) | Release 1.8, 4:1 (run 057) | Release 1.8, 2:1 (run 058) |
+|---|---|---|---|---|
+| Synthesized cells left after repair | 82,951 | 85,773 | 83,814 | 83,803 |
+| Gates rebuilt by setup repair | 8,821 | 3,839 | 9,374 | 7,546 |
+| Setup repair buffers and inverters | 22,682 | 23,566 | 21,585 | 22,422 |
+| Fanout, transition and capacitance buffers | 5,007 | 2,013 | 4,791 | 2,003 |
+| Clock tree buffers | 4,001 | 3,707 | 3,876 | 3,942 |
+| Hold buffers | 833 | 927 | 714 | 982 |
+| Scan enable tree | 3,310 | 3,262 | 3,394 | 3,295 |
+| Hold buffers on scan shift paths | 2,816 | 1,737 | 1,542 | 1,562 |
+| Port buffers | 329 | 330 | 323 | 330 |
+| Tie cells | 6,034 | 5,250 | 5,233 | 5,255 |
+| Spare cells and their ties | 713 | 736 | 736 | 943 |
+| Antenna diodes, scan output inverters | 1 | 2 | 8 | 1 |
+| Placed cells | 137,498 | 131,142 | 135,390 | 132,084 |
 
 ![Placement by unit](doc/place_units.png)
 
@@ -122,48 +124,71 @@ corner, the testbench's `full_row` activity) and its cell counts:
 | 1.6 | 049, 0ea8b1b | 60.85 | 15.50 | 101,477 | 131,142 | 2.283 |
 | 1.7, 4:1 | 056, 51df6ff | 60.85 | 15.50 | 101,477 | 131,142 | 2.283 |
 | 1.7, 2:1 | 055, 51df6ff | 61.23 | 15.71 | 101,477 | 131,791 | 2.288 |
+| 1.8, 4:1 | 057, 509284e | 60.91 | 15.31 | 101,607 | 135,390 | 2.311 |
+| 1.8, 2:1 | 058, 509284e | 61.28 | 15.81 | 101,607 | 132,084 | 2.275 |
 
-The 4:1 layout of releases 1.6 and 1.7 (run 049, `make picture`):
+The 4:1 layout of release 1.8 (run 057, `make picture`):
 
 ![Routed layout](doc/layout.png)
 
-The 2:1 derivative's layout (run 052, which run 055 reproduces; `make picture OUTLINE=2to1`):
+The 2:1 derivative's layout of release 1.8 (run 058, `make picture OUTLINE=2to1`):
 
 ![Routed layout, 2:1 derivative](doc/layout_2to1.png)
 
 ## Open points
 
-- Placed cells (131,142 against at most 118,000), cell area (2.283 against at
-  most 2.16 mm2) and power (60.85 against at most 60.2 mW) are pending in
-  `signoff/pending`. Setup repair holds 23,566 buffers and inverters where the
-  fanout limit of eight and the transition limit need about 13,200 on the same
-  nets (run 045), and every stage's repair takes out and puts back thousands
-  of them, whatever stood before it. The recovered classes (shift hold buffers
-  2,816 to 1,737, ties 6,034 to 5,250, fanout and transition buffers 5,007 to
-  2,013, rebuilt gates 8,821 to 3,839) took 6,356 cells off run 045 but only
-  202 off release 1.5, whose layout had placed 6,154 fewer cells than run 045
-  on nearly the same RTL. The attempts on setup repair are in
-  `runs/046_047_recovery_trials.rst`. Cells sized down on global routes gave
-  1.2% less area and 0.11 mW, for 0.055 ns of setup, and were not taken. The
-  clock network draws 15.50 mW against release 1.5's 14.9 mW.
-- The 2:1 derivative misses the same three targets: 131,791 placed cells,
-  2.2885 mm2 of cells and 61.23 mW (run 055), under their own keys in
-  `signoff/pending` beside release 1.6's figures. A denser placement (run 053)
-  saved no cells and lost slack, and sizing down on global routes (run 054)
-  changed no cell, unlike release 1.6's trial of the same command; that
-  difference was not traced. Two layouts of the planned arrangement (runs 051
-  and 052) differed by 3,400 placed cells from a directory moved by one row.
-  Its power exceeds the 4:1 block's by the switching power of 2.4% more wire.
-- The derivative's clock tree is 0.18 ns deeper at slow than the 4:1 block's
-  (2.38 against 2.20 ns), although its farthest sink is nearer the root; the
-  cause was not traced. It stays within the 3.0 ns limit.
+- Placed cells (135,390 against at most 118,000), cell area (2.311 against at
+  most 2.16 mm2) and power (60.91 against at most 60.2 mW) are pending in
+  `signoff/pending`; the best sign-off figures stay release 1.6's (131,142,
+  2.283 mm2, 60.85 mW, run 049). Setup repair holds 21,585 buffers and
+  inverters and rebuilt 9,374 gates, and fanout repair added 4,791 buffers,
+  where the fanout limit of eight and the transition limit need about 13,200
+  on the same nets (run 045); every stage's repair takes out and puts back
+  thousands of them, whatever stood before it. Release 1.8's 21 registers add
+  about 130 synthesized cells; the other 4,100 more than release 1.7 follow its
+  new placement, whose crowding lies in lane 0. The recovered classes of
+  release 1.6 (shift hold buffers, ties, scan enable timing) hold. The attempts
+  on setup repair are in `runs/046_047_recovery_trials.rst`. Cells sized down
+  on global routes gave 1.2% less area and 0.11 mW, for 0.055 ns of setup, and
+  were not taken (release 1.6). The clock network draws 15.31 mW against
+  release 1.5's 14.9 mW.
+- The 2:1 derivative misses the same three targets: 132,084 placed cells,
+  2.2748 mm2 of cells and 61.28 mW (run 058), under their own keys in
+  `signoff/pending`. A denser placement (run 053) saved no cells and lost
+  slack, and sizing down on global routes (run 054) changed no cell, unlike
+  release 1.6's trial of the same command; that difference was not traced. Two
+  layouts of the planned arrangement (runs 051 and 052) differed by 3,400
+  placed cells from a directory moved by one row. Its clock network draws 0.50
+  mW more than the 4:1 block's on less wire; the cause was not traced.
+- Lane 0 of the 4:1 placement is the most crowded part of release 1.8's global
+  route. Detailed routing moves trunk pieces there, and the route stage's four
+  rounds of mending did not settle it (16, 33, 20 and 12 pieces); the ECO's
+  mend cleared the rest. The crowding was not relieved at placement.
+- The trunk mend and the ECO's trunk spacing round route trunks again round
+  what detailed routing left; the spacing round is needed because the router
+  keeps only the layer's own spacing at a trunk's corner. A layout whose
+  spacing rounds do not reach zero fails the trunk check.
+- The reference model does not predict a close made by a held `READOUT`; the
+  framing run's dedicated case tells the model where it falls. A probe counted
+  no such close in the twelve bench runs and ten more random seeds. Other
+  weaknesses of the new cases: a `CLOSE` wrongly performed again after `rst_n`
+  falls in the sweep with no burst open and cannot be seen; the `READOUT`
+  forms across `rst_n` hold the first stream until the reset, so a readout that
+  has finished streaming before it is not covered; the bound of 40 `cfg_clk`
+  cycles for the second acknowledge comes from the lane turn, not from a rule
+  of the interface note; and no case stops the beats just before the second
+  `READOUT`, where the 64-cycle wait adds up to about 21 `cfg_clk` cycles.
+- The unit benches of the control and front units (`tests/unit`) are in no
+  make target. The control bench's port-reset case fails on the `STATUS` value
+  that it expects at the end (it reads 0x0000_0422), on release 1.7's RTL as on
+  release 1.8's; the cause was not traced. The front bench passes.
 - The derivative's farthest pointer hop (banks 3 to 4 and 7 to 0) runs up to
   4.37 mm, beyond the plan's 4 mm (design review OV-1). It is judged by
   sign-off's slack, whose worst path is an SRAM read; no table of the hop
   slacks by bank pair was made.
 - CI checks the derivative only to placement (see Build and test).
 - Tie nets of the derivative exceed the 160 um span after legalization in the
-  buffer SRAMs' channels (largest 370 um in run 052), as on the 4:1 block;
+  buffer SRAMs' channels (largest 399 um in run 058), as on the 4:1 block;
   sign-off's DRC judged the routes.
 - The folded sources on release 1.4's flow did not close (run 045): a gated
   clock trunk broke the antenna rule on Metal4 and the ECO's bridges could not
@@ -179,7 +204,7 @@ The 2:1 derivative's layout (run 052, which run 055 reproduces; `make picture OU
 - Shift links between clock leaves fall from about 13,300 to 6,800. Grouping
   whole leaves cut them to 4,200 but tripled the links' wire (run 046).
 - Tie nets can exceed the 160 um span after placement moves their
-  registers (largest span 295 um in run 049); the span is no electrical limit, and
+  registers (largest span 252 um in run 057); the span is no electrical limit, and
   sign-off's DRC judged the routes.
 - The scan enable's switch has 11.8 ns at placement; later stages hold it by
   case analysis, as sign-off does, so no stage after placement times it.
