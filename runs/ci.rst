@@ -146,3 +146,25 @@ so the whole run stayed at 20 minutes, under the aim of 30. Its steps:
 
 The derivative's count line gives the time at which CI waited for it, after
 the error cases; its steps ended long before.
+
+The run on 6c56776 (release 1.8, records commit after the layouts) ran in a
+fresh clone with an empty HOME at four threads, beside both release runs, and
+passed 15 of 15 in 1,401 s::
+
+   PASS  function (317 s)
+   PASS  lane (1 s)
+   PASS  latency (17 s)
+   PASS  flow (939 s)
+   PASS  flow_gate (0 s)
+   PASS  flow_gate_case (0 s)
+   PASS  floorplan_check (3 s)
+   PASS  floorplan_check_cases (3 s)
+   PASS  equivalence (32 s)
+   PASS  early (87 s)
+   PASS  error_id_cases (done 1399 s after its start)
+   derivative outline (done 1399 s after its start):
+     PASS  derivative_place (55 s)
+     PASS  derivative_floorplan_check (1 s)
+     PASS  derivative_floorplan_check_cases (4 s)
+     PASS  derivative_early (83 s)
+   ci: 15 passed, 0 failed

@@ -30,7 +30,11 @@ that burst, and an access performed again after `rst_n` keeps the fields it
 was acknowledged with. Both outlines were laid out again on the flow of commit
 509284e: run 057 (4:1) and run 058 (2:1), each `make signoff
 SIGNOFF_ARGS=--record`, SIGNOFF PASS with 29 checks and all ten own steps
-(`runs/057_058_release_1_8.rst`). RELEASE_RUNS_AND_CI On both outlines the
+(`runs/057_058_release_1_8.rst`); fresh clones of 509284e rebuild both routed
+DEFs byte for byte. Its tag `v1.8` stands on the commit that adds
+`runs/release_1_8.rst`. Both release runs passed (`signoff run ... --release`,
+SIGNOFF PASS with 30 checks each, on commit 6c56776), and CI passed on 6c56776
+in a fresh clone with an empty HOME in 1,401 s (`runs/ci.rst`). On both outlines the
 placed cells (135,390 and 132,084), cell area (2.311 and 2.275 mm2) and power
 (60.91 and 61.28 mW) miss the targets of 118,000, 2.16 mm2 and 60.2 mW;
 `signoff/pending` holds each with its best figure, what limits it and what was
